@@ -151,3 +151,128 @@ The top sends beats to bank ``tag[1:0]`` and posts to the bank of the post's tag
 Its ingress, dispatch, merge and post unit latencies are fixed so that a post
 header accepted in cycle ``s`` reaches the bank in cycle ``s + 2``, as a response
 accepted in cycle ``t`` does in ``t + 2``.
+
+Latency budget
+--------------
+
+The requirement allows 14 cycles from a response header to its first placement
+beat without contention. The pipeline above takes 10, which leaves four for
+repeater stages if placement shows that a bus cannot cross the die in one cycle.
+A repeater stage added to the forward bus of one bank must be matched on every
+other bank's route, so that forward plus return stays equal and the merge sees
+at most one slot per cycle. The post path must then grow by the same number of
+cycles, since the ordering rules assume that a post header and a response beat
+accepted in the same cycle reach the bank together.
+
+Credit loop
+-----------
+
+The ingress holds one credit for each staging entry, 64 in all. A beat spends
+its credit when it is accepted and gets it back when the egress pops it or the
+merge sees it dropped. With the host ready, a beat holds its credit for at most
+10 cycles (ingress to placement register), so at most 10 credits are out and
+``rsp_tready`` never falls. When the host stalls, the 64 entries absorb every
+beat already in flight, because a beat is only accepted against a free entry.
+Surplus beats are discarded at the ingress and spend nothing.
+
+Drops are counted where they are seen in one place. The merge sees at most one
+slot per cycle, so one credit return and one counter event per cycle are enough.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Organization
+   * - Segment table, per bank
+     - ``fakeregfile_128x64``
+     - 4 per bank, 16
+     - word ``{tag index, seg[4:3]}``, macro ``seg[2:1]``, half ``seg[0]``. A post beat writes up to three macros, a response reads one.
+   * - Staging buffer
+     - ``fakeregfile_64x64``
+     - 10
+     - 64 entries of 640 bits, one entry per row across all ten
+   * - Key table
+     - ``fakeregfile_128x64``
+     - 1
+     - the 56-bit key per tag, written by the post unit, read at the merge
+
+A staging entry holds the rotated payload (512 bits), ``plc_offset`` (32), the
+byte count (7), the key (56), the tag (7), and the last, done and error flags,
+617 bits in all. The strobes are formed again at the egress from the byte count
+and ``plc_offset[5:0]``, which saves 57 bits per entry.
+
+Every macro sits behind a wrapper (``rru_sram_128x64``, ``rru_sram_64x64``) that
+ties both of its clocks to ``clk``. The shipped Verilog models have the wrong
+ports, so the project has its own on the LEF's pins. A read and a write of one
+word on the same edge return the old word. The macros' Liberty is typical only,
+so every timing figure through a macro is an estimate and carries a 10% derate.
+
+Requester's contract
+--------------------
+
+The post path and the response path both reach the bank two cycles after their
+port handshake. A post beat takes effect at the end of its loop cycle, and a
+response reads the context and the segment table one cycle before its loop
+cycle. A response accepted two cycles after the last beat of its post therefore
+reads the new context and the new offsets, which is the spacing the interface
+specification asks of the requester. A response that meets its tag's post inside
+the bank is stale, because it can only belong to the old request.
+
+A tag is reused only after its completion, which is only sent after every
+accepted beat of the request has left on the placement port. So no accepted beat
+of an old request is in flight when its tag is posted again, and a late
+duplicate is dropped as a duplicate or as stale wherever it meets the post.
+
+Resets
+------
+
+Inside the logic every reset is synchronous, because no ASAP7 scan flop has an
+asynchronous reset. ``rst_n`` enters a two-flop reset synchronizer that asserts
+at once and releases on the second edge. A short register pipeline then carries
+the synchronous reset to the top's logic, and one register per bank drives that
+bank's ``rst_n`` near its pins. ``rsp_tready``, ``post_ready``, ``plc_tvalid`` and
+``cpl_valid`` are each a register ANDed with the synchronizer's output, so they
+fall as soon as ``rst_n`` does. ``apb_presetn`` has its own synchronizer in the
+APB domain, and ``apb_pready`` is forced low the same way.
+
+The minimum lengths follow from what each reset must clear. The core reset
+reaches every core flop within the synchronizer's two edges plus the pipeline's
+depth, and one more edge clears it, which is under 8 cycles. The APB side must
+also see the core reset, so that it holds a pending access until the core is
+back. That level crosses through a two-flop synchronizer on ``apb_pclk`` and is
+seen with certainty only if it lasts over two ``apb_pclk`` periods after it
+reaches the crossing. We require 40 ns (four ``apb_pclk`` periods) and 32
+``clk`` cycles, whichever is longer. The APB reset must clear the APB side's
+synchronizer and access state, three ``apb_pclk`` edges, and is also required to
+last 40 ns.
+
+Clocks
+------
+
+``clk`` is the only clock of the banks and of the top's datapath. ``apb_pclk``
+clocks the APB side of the register block only. The two are asynchronous, and
+every signal between them crosses through a synchronizer or is held stable under
+a synchronized handshake. In ``shift`` mode both clocks run at 10 ns, and capture
+uses the functional clocks, so it is covered by ``func``.
+
+Clock gates (``rru_clock_gate``, an ``ICGx1`` cell with its test enable on
+``scan_en``) gate the wide payload registers. The bitmap rows use enable muxes
+instead, because the loop's write enable is its critical path and a gate would
+put it on the clock. The top's tree is rooted at ``clk`` on the south edge and
+balances its registers against each bank's clock pin, allowing for the bank's
+insertion delay from its timing view. SRAM clock pins hang on the register tree.
+
+Scan
+----
+
+Each level has eight scan chains of ``SDFH`` flops, swapped in after synthesis
+and stitched by location after placement. Top chain ``k`` runs through the top's
+own segment ``k``, then chain ``k`` of ``u_bank0`` to ``u_bank3``, to ``scan_out[k]``.
+A lockup latch sits where a chain crosses from one clock domain or level to the
+next. No chain ends on a synchronizer's first stage. In the RTL the scan ports
+exist at both levels and ``scan_out`` is driven low, so the chains are the flow's.

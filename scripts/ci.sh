@@ -1,0 +1,41 @@
+#!/usr/bin/env bash
+# Checks run on every landing; prints one closing line of passed and failed steps
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+mkdir -p build/ci
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  echo "== $name: $*"
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 25 "$log" | sed 's/^/   | /'
+  fi
+  grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF' "$log" | sed 's/^/   /' || true
+}
+
+step function-bank  signoff run signoff/rru_bank.toml --only lock,design,bench,mutants --out build/ci/signoff-function-bank
+step function-top   signoff run signoff/rru_top.toml --only lock,design,bench,mutants --out build/ci/signoff-function-top
+step flow-bank      make ci-flow
+step early-bank     signoff run signoff/rru_bank.toml --early build/rru_bank/3_place.odb --out build/ci/signoff-early-bank
+step early-top      signoff run signoff/rru_top.toml --early build/rru_top/1_synth.v --out build/ci/signoff-early-top
+step floorplan-bank make check-floorplan-bank
+step floorplan-self make check-floorplan-selftest
+
+if ((failed)); then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+((failed == 0))

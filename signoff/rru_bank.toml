@@ -1,0 +1,42 @@
+include = "signoff/rru_bank.limits.toml"
+design = "designs/rru_bank.json"
+patience = 4
+
+[files]
+synth = "build/rru_bank/1_synth.v"
+odb = "build/rru_bank/6_final.odb"
+gds = "build/rru_bank/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rru_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rru_bank_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# Bank budgets from the top's floorplan (design plan, timing budgets)
+[[timing.port]]
+name = ["rsp_*", "post_*"]
+modes = ["func"]
+input_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = ["plc_*"]
+modes = ["func"]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after synthesis and the chains stitched after placement"

@@ -1,0 +1,62 @@
+include = "signoff/rru_top.limits.toml"
+design = "designs/rru_top.json"
+patience = 8
+
+[files]
+synth = "build/rru_top/1_synth.v"
+odb = "build/rru_top/6_final.odb"
+gds = "build/rru_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rru_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rru_top_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "rru_bank"
+lef = "build/rru_bank/rru_bank.lef"
+gds = "build/rru_bank/6_final.gds"
+lib = { slow = "build/rru_bank/rru_bank_ss.lib", typical = "build/rru_bank/rru_bank_tt.lib", fast = "build/rru_bank/rru_bank_ff.lib" }
+
+# Ready signals: the far neighbours' budgets, as for the forward signals (design review S3)
+[[timing.port]]
+name = ["plc_tready"]
+modes = ["func"]
+input_ns = [0.0, 0.610]
+
+[[timing.port]]
+name = ["cpl_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["rsp_tready"]
+modes = ["func"]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["post_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after synthesis and the chains stitched after placement"
