@@ -453,7 +453,7 @@ start of the access and its end. Counting events are visible to a read that star
 done beat or drop at the placement port for ``DUP_COUNT`` and ``STALE_COUNT``,
 after the first beat's handshake for ``SYNDROME_COUNT`` and ``FRAMING_COUNT``,
 after the header's handshake for ``POST_ERROR_COUNT``). A clear takes effect
-before the write completes.
+before the write completes. An event in the cycle the clear takes effect is not counted.
 
 Resets
 ------
@@ -489,5 +489,7 @@ states while the APB side's reset synchronizer releases.
 An APB access to a core register (a counter, ``STATUS`` or ``CONTROL``) that is in
 progress or starts while ``rst_n`` is low waits with ``apb_pready`` low. Once the core
 has left reset, the access completes: a read returns the value after reset (0 for
-counters), and a control write takes effect then. ``ID`` and ``CONFIG`` answer during
+counters), and a control write takes effect then. An access already answered when
+``rst_n`` falls (``apb_pready`` high, or rising within one ``clk`` cycle of the fall)
+completes with the value read before the reset. ``ID`` and ``CONFIG`` answer during
 a core reset too.
