@@ -63,4 +63,9 @@ package rru_pkg;
   localparam int HEADER_LATENCY = 10;
   localparam int BANK_LATENCY = 5;
 
+  // bank segment table
+  localparam int SEGMENT_MACROS = 4;
+  localparam int SEGMENT_ADDRESS_BITS = 7;
+  localparam int POST_OFFSETS = 4;
+
 endpackage
