@@ -451,7 +451,9 @@ A counter read returns a value that the counter held at some cycle between the
 start of the access and its end. Counting events are visible to a read that starts
 8 ``clk`` cycles plus 2 ``apb_pclk`` cycles after the event, or later (after the
 done beat or drop at the placement port for ``DUP_COUNT`` and ``STALE_COUNT``,
-after the first beat's handshake for ``SYNDROME_COUNT`` and ``FRAMING_COUNT``,
+after the first beat's handshake for ``SYNDROME_COUNT``, after the handshake of the
+beat that shows the error for ``FRAMING_COUNT`` (the early ``tlast``, the first surplus
+beat, or the first beat of a zero-length response),
 after the header's handshake for ``POST_ERROR_COUNT``). A clear takes effect
 before the write completes. An event in the cycle the clear takes effect is not counted.
 

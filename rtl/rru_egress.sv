@@ -1,0 +1,244 @@
+// Staging buffer and placement output register. Beats leave in the order they come from the
+// merge: the output register, then the bypass register or the buffer head, then the rest of
+// the buffer. A beat that finds the buffer and the bypass register empty goes through the
+// bypass register, so an idle unit adds two cycles. Otherwise it is written to the buffer,
+// whose head is read again every cycle until it moves on, so no read data must be held.
+module rru_egress
+  import rru_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       reset_sync_n,
+  input  logic                       scan_en,
+
+  // merge register and key table data
+  input  logic                       merge_valid,
+  input  logic                       merge_drop,
+  input  logic                       merge_last,
+  input  logic                       merge_done,
+  input  logic                       merge_error,
+  input  logic [TAG_BITS-1:0]        merge_tag,
+  input  logic [BYTE_COUNT_BITS-1:0] merge_bytes,
+  input  logic [OFFSET_BITS-1:0]     merge_offset,
+  input  logic [DATA_BITS-1:0]       merge_data,
+  input  logic [KEY_BITS-1:0]        merge_key,
+
+  // placement port
+  output logic                       plc_tvalid,
+  input  logic                       plc_tready,
+  output logic [DATA_BITS-1:0]       plc_tdata,
+  output logic [BYTES-1:0]           plc_tstrb,
+  output logic                       plc_tlast,
+  output logic [KEY_BITS-1:0]        plc_key,
+  output logic [OFFSET_BITS-1:0]     plc_offset,
+
+  // done beat to the retire unit
+  output logic                       done_valid,
+  output logic [TAG_BITS-1:0]        done_tag,
+  output logic                       done_error,
+
+  // credit return
+  output logic                       pop
+);
+
+  // staging entry layout
+  localparam int ENTRY_BITS = STAGING_MACROS * 64;
+  localparam int OFFSET_LSB = DATA_BITS;
+  localparam int KEY_LSB = OFFSET_LSB + OFFSET_BITS;
+  localparam int BYTES_LSB = KEY_LSB + KEY_BITS;
+  localparam int TAG_LSB = BYTES_LSB + BYTE_COUNT_BITS;
+  localparam int LAST_BIT = TAG_LSB + TAG_BITS;
+  localparam int DONE_BIT = LAST_BIT + 1;
+  localparam int ERROR_BIT = DONE_BIT + 1;
+
+  localparam int ADDRESS_BITS = STAGING_ADDRESS_BITS;
+  localparam int COUNT_WIDTH = STAGING_ADDRESS_BITS + 1;
+
+  logic [ENTRY_BITS-1:0]      write_entry;
+  logic [ENTRY_BITS-1:0]      read_entry;
+
+  // buffer state
+  logic [ADDRESS_BITS-1:0]    write_pointer;
+  logic [ADDRESS_BITS-1:0]    read_pointer;
+  logic [ADDRESS_BITS-1:0]    read_address;
+  logic [COUNT_WIDTH-1:0]     stored;
+  logic [COUNT_WIDTH-1:0]     stored_left;
+  logic [COUNT_WIDTH-1:0]     stored_next;
+  logic                       stored_one;
+  logic                       stored_none;
+  logic                       head_left;
+  logic                       head_valid;
+
+  // bypass register
+  logic                       bypass_valid;
+  logic                       bypass_clk;
+  logic [DATA_BITS-1:0]       bypass_data;
+  logic [OFFSET_BITS-1:0]     bypass_offset;
+  logic [KEY_BITS-1:0]        bypass_key;
+  logic [BYTE_COUNT_BITS-1:0] bypass_bytes;
+  logic [TAG_BITS-1:0]        bypass_tag;
+  logic                       bypass_last;
+  logic                       bypass_done;
+  logic                       bypass_error;
+
+  // output register
+  logic                       output_valid;
+  logic                       output_clk;
+  logic                       output_done;
+
+  // beat chosen for the output register
+  logic [DATA_BITS-1:0]       next_data;
+  logic [OFFSET_BITS-1:0]     next_offset;
+  logic [KEY_BITS-1:0]        next_key;
+  logic [BYTE_COUNT_BITS-1:0] next_bytes;
+  logic [TAG_BITS-1:0]        next_tag;
+  logic                       next_last;
+  logic                       next_done;
+  logic                       next_error;
+  logic [BYTES-1:0]           next_strobe;
+  logic [5:0]                 strobe_start;
+  logic [BYTE_COUNT_BITS-1:0] strobe_end;
+  logic [5:0]                 strobe_stop;
+  logic                       strobe_wraps;
+
+  logic                       incoming;
+  logic                       output_free;
+  logic                       bypass_to_output;
+  logic                       head_to_output;
+  logic                       output_load;
+  logic                       bypass_load;
+  logic                       buffer_write;
+
+  // moves in this cycle
+  assign plc_tvalid = output_valid & reset_sync_n;
+  assign pop = plc_tvalid & plc_tready;
+  assign output_free = !output_valid | pop;
+  assign bypass_to_output = bypass_valid & output_free;
+  assign head_to_output = !bypass_valid & head_valid & output_free;
+  assign output_load = bypass_to_output | head_to_output;
+
+  // Entries left after this cycle's read; the one written at this edge is not readable yet.
+  assign stored_one = (stored == COUNT_WIDTH'(1));
+  assign stored_none = (stored == '0);
+  assign head_left = head_to_output ? !stored_one : !stored_none;
+  assign stored_left = stored - COUNT_WIDTH'(head_to_output);
+  assign stored_next = stored_left + COUNT_WIDTH'(buffer_write);
+
+  assign incoming = merge_valid & !merge_drop;
+  assign bypass_load = incoming & !head_left & (!bypass_valid | bypass_to_output);
+  assign buffer_write = incoming & !bypass_load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      output_valid <= 1'b0;
+      bypass_valid <= 1'b0;
+      head_valid <= 1'b0;
+      stored <= '0;
+      write_pointer <= '0;
+      read_pointer <= '0;
+    end else begin
+      output_valid <= output_load | (output_valid & !pop);
+      bypass_valid <= bypass_load | (bypass_valid & !bypass_to_output);
+      head_valid <= head_left;
+      stored <= stored_next;
+      write_pointer <= write_pointer + ADDRESS_BITS'(buffer_write);
+      read_pointer <= read_address;
+    end
+  end
+
+  assign read_address = read_pointer + ADDRESS_BITS'(head_to_output);
+
+  // staging entry
+  always_comb begin
+    write_entry = '0;
+    write_entry[DATA_BITS-1:0] = merge_data;
+    write_entry[OFFSET_LSB +: OFFSET_BITS] = merge_offset;
+    write_entry[KEY_LSB +: KEY_BITS] = merge_key;
+    write_entry[BYTES_LSB +: BYTE_COUNT_BITS] = merge_bytes;
+    write_entry[TAG_LSB +: TAG_BITS] = merge_tag;
+    write_entry[LAST_BIT] = merge_last;
+    write_entry[DONE_BIT] = merge_done;
+    write_entry[ERROR_BIT] = merge_error;
+  end
+
+  for (genvar macro = 0; macro < STAGING_MACROS; macro++) begin : g_staging
+    rru_sram_64x64 u_staging (
+      .clk           (clk),
+      .read_enable   (head_left),
+      .read_address  (read_address),
+      .read_data     (read_entry[macro*64 +: 64]),
+      .write_enable  (buffer_write),
+      .write_address (write_pointer),
+      .write_data    (write_entry[macro*64 +: 64]),
+      .write_mask    ({64{1'b1}})
+    );
+  end
+
+  // bypass register
+  rru_clock_gate u_bypass_gate (
+    .clk         (clk),
+    .enable      (bypass_load),
+    .test_enable (scan_en),
+    .gated_clk   (bypass_clk)
+  );
+
+  always_ff @(posedge bypass_clk) begin
+    bypass_data <= merge_data;
+    bypass_offset <= merge_offset;
+    bypass_key <= merge_key;
+    bypass_bytes <= merge_bytes;
+    bypass_tag <= merge_tag;
+    bypass_last <= merge_last;
+    bypass_done <= merge_done;
+    bypass_error <= merge_error;
+  end
+
+  // bypass register first, as it holds the older beat
+  assign next_data = bypass_valid ? bypass_data : read_entry[DATA_BITS-1:0];
+  assign next_offset = bypass_valid ? bypass_offset : read_entry[OFFSET_LSB +: OFFSET_BITS];
+  assign next_key = bypass_valid ? bypass_key : read_entry[KEY_LSB +: KEY_BITS];
+  assign next_bytes = bypass_valid ? bypass_bytes : read_entry[BYTES_LSB +: BYTE_COUNT_BITS];
+  assign next_tag = bypass_valid ? bypass_tag : read_entry[TAG_LSB +: TAG_BITS];
+  assign next_last = bypass_valid ? bypass_last : read_entry[LAST_BIT];
+  assign next_done = bypass_valid ? bypass_done : read_entry[DONE_BIT];
+  assign next_error = bypass_valid ? bypass_error : read_entry[ERROR_BIT];
+
+  // Strobes cover lanes offset to offset + bytes - 1, modulo 64.
+  assign strobe_start = next_offset[5:0];
+  assign strobe_end = BYTE_COUNT_BITS'(strobe_start) + next_bytes;
+  assign strobe_stop = strobe_end[5:0];
+  assign strobe_wraps = strobe_end[6];
+
+  always_comb begin
+    for (int lane = 0; lane < BYTES; lane++) begin
+      if (strobe_wraps) begin
+        next_strobe[lane] = (6'(lane) >= strobe_start) | (6'(lane) < strobe_stop);
+      end else begin
+        next_strobe[lane] = (6'(lane) >= strobe_start) & (6'(lane) < strobe_stop);
+      end
+    end
+  end
+
+  // output register
+  rru_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    plc_tdata <= next_data;
+    plc_tstrb <= next_strobe;
+    plc_tlast <= next_last;
+    plc_key <= next_key;
+    plc_offset <= next_offset;
+    done_tag <= next_tag;
+    output_done <= next_done;
+    done_error <= next_error;
+  end
+
+  // done beat, in the cycle it is taken
+  assign done_valid = pop & output_done;
+
+endmodule
