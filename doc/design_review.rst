@@ -139,3 +139,18 @@ work. Bench runs are named as in the test plan (``+test=NAME``).
      - Each macro has its own write port and a per-bit mask, so one beat writes up
        to three macros in one cycle.
      - runs ``loop`` and ``workload`` (offsets of every segment position)
+   * - M1
+     - The message model reposted a tag at the same base PSN while a copy of its old
+       response was in flight. The copy was judged against the new post and completed
+       the new request with old data.
+     - high
+     - The requester's contract asks for a fresh PSN window on every repost.
+     - message model; run ``loop`` (late duplicate outside the new window)
+   * - M2
+     - The pipeline model kept the error-seen bit in the context read a cycle before
+       the loop. A clean response one cycle behind a syndrome on the same tag then
+       completed the request with good status.
+     - medium
+     - The bank reads and writes the error-seen bit in the loop cycle itself, so no
+       bypass is needed.
+     - pipeline model; bench sequences from the model record (to be added to run ``retire``)

@@ -284,7 +284,8 @@ for it passes the bank. A request is *complete* when all its segments have
 landed. The response whose landing completes the request carries the done flag
 on its last placement beat. Once complete, a request keeps its landed bits until
 its tag is posted again, so every later response for it is a duplicate
-(or stale, when its PSN is outside the window).
+(or stale, when its PSN is outside the window). After the repost, a late response of
+the old request is stale under the requester's contract below.
 
 Error status: a request's error bit is set when any response that was not dropped,
 short ones included, carried a nonzero syndrome. It is cleared by the next post
@@ -361,6 +362,10 @@ The requester (the NIC's read engine) must:
 * send the first response of a request no earlier than two cycles after the last
   beat of its post is accepted (``t >= s_last + 2``);
 * post a tag again only after its completion has been accepted, in the same cycle or later;
+* post a tag again only with a PSN window that no response of the tag's earlier requests
+  can still fall into, so that ``(P - B) mod 2^24`` of every late response is at or above
+  the new count (RDMA's advancing PSNs give this when the window moves on by more than
+  the responses that can still be in flight);
 * send each response's beats back to back in one AXI4-Stream packet, as AXI4-Stream requires.
 
 Responses that break the first rule may be judged against the old post or placed with

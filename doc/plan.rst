@@ -225,8 +225,12 @@ the bank is stale, because it can only belong to the old request.
 
 A tag is reused only after its completion, which is only sent after every
 accepted beat of the request has left on the placement port. So no accepted beat
-of an old request is in flight when its tag is posted again, and a late
-duplicate is dropped as a duplicate or as stale wherever it meets the post.
+of an old request is in flight when its tag is posted again. A late duplicate is
+dropped as a duplicate before the post and as stale after it, provided its PSN
+lies outside the new window. The message model showed that a late copy of the old
+request's response lands in the new request when the tag is reposted at the same
+base PSN, so the interface specification makes a fresh window part of the
+requester's contract.
 
 Resets
 ------
@@ -276,3 +280,5 @@ own segment ``k``, then chain ``k`` of ``u_bank0`` to ``u_bank3``, to ``scan_out
 A lockup latch sits where a chain crosses from one clock domain or level to the
 next. No chain ends on a synchronizer's first stage. In the RTL the scan ports
 exist at both levels and ``scan_out`` is driven low, so the chains are the flow's.
+
+.. include:: models.rst
