@@ -30,6 +30,19 @@ name = ["plc_*"]
 modes = ["func"]
 output_ns = [0.0, 0.600]
 
+# the reset comes from a register of the top's reset tree beside the bank
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.600]
+
+# scan shift at 100 MHz keeps the functional budgets
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"

@@ -50,6 +50,66 @@ name = ["post_ready"]
 modes = ["func"]
 output_ns = [0.0, 0.450]
 
+# scan ports of the chip's test controller
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+# scan shift at 100 MHz keeps the functional budgets
+[[timing.port]]
+name = ["rsp_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["rsp_tready"]
+modes = ["shift"]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["post_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["post_ready"]
+modes = ["shift"]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["plc_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.610]
+
+[[timing.port]]
+name = ["plc_tready"]
+modes = ["shift"]
+input_ns = [0.0, 0.610]
+
+[[timing.port]]
+name = ["cpl_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["cpl_ready"]
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["apb_*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
