@@ -81,7 +81,8 @@
   "spec": "doc/plan.rst",
   "model": "tb/rru_model.sv",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
   ],
   "platform": "asap7",
   "flow": {

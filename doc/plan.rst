@@ -281,4 +281,98 @@ A lockup latch sits where a chain crosses from one clock domain or level to the
 next. No chain ends on a synchronizer's first stage. In the RTL the scan ports
 exist at both levels and ``scan_out`` is driven low, so the chains are the flow's.
 
+Size and tags per bank
+----------------------
+
+The register inventory below is counted from the RTL and agrees with the flop
+counts of the first synthesis (our own flow, SS libraries, before scan swap and
+placement). Cells are those of that synthesis, SRAMs and banks aside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Registers
+     - Flops
+     - Cells
+   * - ``rru_bank``
+     - five payload stages of 512 bits (2,560); 32 bitmap rows of 32 bits (1,024);
+       32 contexts of valid, base PSN, count and error bit (1,024); post stages (about 410);
+       sideband, offset and control of each stage and the row pre-read (about 420)
+     - 5,437
+     - 22,020
+   * - ``rru_top``
+     - retire lists: next pointer, done and error per tag, heads, head successors and
+       tails per class (1,492); staging egress with bypass and output registers (1,313);
+       ingress (628); merge (574); dispatch (568); counters and APB (435); post unit (331)
+     - 5,338
+     - 21,516
+
+The bank's count moves with ``TAGS_PER_BANK`` by about 180 cells per tag (row,
+context and their muxes). The plan estimated 26,000 cells for the bank with 32
+tags. At the largest allowed value, 32, synthesis gives 22,020, so 32 comes
+nearest to the estimate and is the value in the package. The bank's planned size
+is corrected to 22,000 cells. The top's own logic comes to 21,500 cells against
+the estimated 14,000, mainly because the retire lists with their head
+successors take about 10,000 cells. Its planned size is corrected to 21,500.
+Placement adds buffers, taps and repair cells: 24,462 cells in the placed bank.
+With four banks the unit holds about 120,000 placed cells.
+
+Floorplan
+---------
+
+The bank is 75.17 by 129.60 um. The width is the planned 75 um on the track
+grid. The height follows from the cell area at 46% utilization plus the four
+SRAMs with 2 um halos: (3,494.5 um^2 / 0.46 + 1,617.7 um^2) / 73.0 um of core
+width, rounded up to the row pair. The cell area counts each flop as the scan
+flop that replaces it. The four ``fakeregfile_128x64`` stand in two columns on
+the east side, in R0, with their west-edge pins toward the logic. Inputs enter on
+the north edge and outputs leave on the south edge, so data crosses the bank
+from north to south. Signals and supplies use M2 to M6, and the supply pins are
+on M6.
+
+The top is 416.88 by 209.52 um, twice as wide as tall. Its width is the west
+strip (20 um), four banks, three channels of 8 um, the monitor site (25 um) and
+the east region (45 um). The four banks stand in one row, ``u_bank0`` at the west
+to ``u_bank3`` at the east, all in R0, and ``u_bank3`` moves east by the monitor
+site. The keep-out of 25 by 25 um for the chip's thermal and process monitor sits
+between ``u_bank2`` and ``u_bank3`` at mid-height of the bank row. It has a
+placement blockage and routing obstructions on M1 to M4, and rows stop at its
+edges. The north band (41 um) carries the forward and post buses and the post
+unit, the south band (36 um) the return slots, the merge, the counters and the
+APB block. The bands are taller than the planned 30 and 25 um because the bank
+came out shorter than planned and the die keeps its 2:1 ratio. The east region
+holds the ten staging SRAMs in two columns of five, the key table, the egress and
+the retire unit. Responses enter on the west edge and placements leave on the
+east edge, posts and completions use the north edge, and APB, scan, ``clk`` and
+``rst_n`` the south. The top routes signals and supplies on M2 to M7.
+
+Timing budgets
+--------------
+
+The top's port budgets are the specification's: 500 ps of input delay on
+``rsp_*``, 450 ps on ``post_*``, 610 ps of output delay on ``plc_*`` and 450 ps
+on ``cpl_*``, and 5 ns on APB. The ready signals take the budget of their
+interface's far neighbour: 610 ps of input delay on ``plc_tready``, 450 ps on
+``cpl_ready``, 500 ps of output delay on ``rsp_tready`` and 450 ps on
+``post_ready``. Budgets count from the mean clock arrival at the registers.
+
+The bank's budgets follow from the top's floorplan. The dispatch and post
+dispatch registers in the north band drive ``rsp_*`` and ``post_*`` over up to
+300 um, and ``plc_*`` runs up to 350 um to the merge register. A repeated wire
+costs about 1 ps per um at SS, so with the far register's clock-to-output and
+setup each side needs 400 to 450 ps. The bank gives the outside 600 ps on every
+input and output, which leaves about 480 ps for its own port logic. Every bank
+port is registered next to the pin, so that logic is a few buffers.
+
+Power grid
+----------
+
+The bank's grid has M1 and M2 rails and M5 and M6 straps, and its supply pins are
+on M6. The top's grid adds M7 straps of 0.544 um over the banks and the bands,
+joined to M6 with a via cut pitch that keeps the deck's via spacing. The IR-drop
+limit of 3% per rail is shared out as 0.9% inside a bank and 2.0% from the top's
+feed points to every pin. The top is fed where the chip's M8 straps are assumed
+to cross its M7 straps. Each SRAM is taken at 5 mW.
+
 .. include:: models.rst
