@@ -1,8 +1,11 @@
-// Staging buffer and placement output register. Beats leave in the order they come from the
-// merge: the output register, then the bypass register or the buffer head, then the rest of
-// the buffer. A beat that finds the buffer and the bypass register empty goes through the
-// bypass register, so an idle unit adds two cycles. Otherwise it is written to the buffer,
-// whose head is read again every cycle until it moves on, so no read data must be held.
+// Staging buffer and placement output stage. Beats leave in the order they come from the
+// merge: the output register, the skid register, then the bypass register or the buffer head,
+// then the rest of the buffer. A beat that finds the buffer and the bypass register empty goes
+// through the bypass register, so an idle unit adds two cycles. Otherwise it is written to the
+// buffer, whose head is read again every cycle until it moves on, so no read data must be held.
+// The bypass register or the buffer head moves on only while the skid register is empty, so
+// every upstream decision is taken from registers, and plc_tready only picks what the output
+// and skid registers load.
 module rru_egress
   import rru_pkg::*;
 (
@@ -32,12 +35,12 @@ module rru_egress
   output logic [KEY_BITS-1:0]        plc_key,
   output logic [OFFSET_BITS-1:0]     plc_offset,
 
-  // done beat to the retire unit
+  // done beat to the retire unit, a cycle after the pop
   output logic                       done_valid,
   output logic [TAG_BITS-1:0]        done_tag,
   output logic                       done_error,
 
-  // credit return
+  // credit return, a cycle after the pop
   output logic                       pop
 );
 
@@ -81,12 +84,7 @@ module rru_egress
   logic                       bypass_done;
   logic                       bypass_error;
 
-  // output register
-  logic                       output_valid;
-  logic                       output_clk;
-  logic                       output_done;
-
-  // beat chosen for the output register
+  // beat moving up to the output stage
   logic [DATA_BITS-1:0]       next_data;
   logic [OFFSET_BITS-1:0]     next_offset;
   logic [KEY_BITS-1:0]        next_key;
@@ -101,44 +99,74 @@ module rru_egress
   logic [5:0]                 strobe_stop;
   logic                       strobe_wraps;
 
+  // skid register
+  logic                       skid_valid;
+  logic                       skid_clk;
+  logic [DATA_BITS-1:0]       skid_data;
+  logic [BYTES-1:0]           skid_strobe;
+  logic                       skid_last;
+  logic [KEY_BITS-1:0]        skid_key;
+  logic [OFFSET_BITS-1:0]     skid_offset;
+  logic [TAG_BITS-1:0]        skid_tag;
+  logic                       skid_done;
+  logic                       skid_error;
+
+  // output register
+  logic                       output_valid;
+  logic                       output_clk;
+  logic [TAG_BITS-1:0]        output_tag;
+  logic                       output_done;
+  logic                       output_error;
+
   logic                       incoming;
-  logic                       output_free;
-  logic                       bypass_to_output;
-  logic                       head_to_output;
-  logic                       output_load;
+  logic                       stage_open;
+  logic                       bypass_forward;
+  logic                       head_forward;
+  logic                       forward;
   logic                       bypass_load;
   logic                       buffer_write;
+  logic                       taken;
+  logic                       output_free;
+  logic                       output_load;
+  logic                       skid_load;
 
-  // moves in this cycle
-  assign plc_tvalid = output_valid & reset_sync_n;
-  assign pop = plc_tvalid & plc_tready;
-  assign output_free = !output_valid | pop;
-  assign bypass_to_output = bypass_valid & output_free;
-  assign head_to_output = !bypass_valid & head_valid & output_free;
-  assign output_load = bypass_to_output | head_to_output;
+  // moves upstream of the output stage, from registers only
+  assign stage_open = !skid_valid;
+  assign bypass_forward = bypass_valid & stage_open;
+  assign head_forward = !bypass_valid & head_valid & stage_open;
+  assign forward = bypass_forward | head_forward;
 
   // Entries left after this cycle's read; the one written at this edge is not readable yet.
   assign stored_one = (stored == COUNT_WIDTH'(1));
   assign stored_none = (stored == '0);
-  assign head_left = head_to_output ? !stored_one : !stored_none;
-  assign stored_left = stored - COUNT_WIDTH'(head_to_output);
+  assign head_left = head_forward ? !stored_one : !stored_none;
+  assign stored_left = stored - COUNT_WIDTH'(head_forward);
   assign stored_next = stored_left + COUNT_WIDTH'(buffer_write);
 
   assign incoming = merge_valid & !merge_drop;
-  assign bypass_load = incoming & !head_left & (!bypass_valid | bypass_to_output);
+  assign bypass_load = incoming & !head_left & (!bypass_valid | bypass_forward);
   assign buffer_write = incoming & !bypass_load;
+
+  // moves in the output stage
+  assign plc_tvalid = output_valid & reset_sync_n;
+  assign taken = plc_tvalid & plc_tready;
+  assign output_free = !output_valid | taken;
+  assign output_load = output_free & (skid_valid | forward);
+  assign skid_load = forward & output_valid & !taken;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       output_valid <= 1'b0;
+      skid_valid <= 1'b0;
       bypass_valid <= 1'b0;
       head_valid <= 1'b0;
       stored <= '0;
       write_pointer <= '0;
       read_pointer <= '0;
     end else begin
-      output_valid <= output_load | (output_valid & !pop);
-      bypass_valid <= bypass_load | (bypass_valid & !bypass_to_output);
+      output_valid <= skid_valid | forward | (output_valid & !taken);
+      skid_valid <= (skid_valid | skid_load) & !taken;
+      bypass_valid <= bypass_load | (bypass_valid & !bypass_forward);
       head_valid <= head_left;
       stored <= stored_next;
       write_pointer <= write_pointer + ADDRESS_BITS'(buffer_write);
@@ -146,7 +174,7 @@ module rru_egress
     end
   end
 
-  assign read_address = read_pointer + ADDRESS_BITS'(head_to_output);
+  assign read_address = read_pointer + ADDRESS_BITS'(head_forward);
 
   // staging entry
   always_comb begin
@@ -219,7 +247,26 @@ module rru_egress
     end
   end
 
-  // output register
+  // skid register, loaded when the output register holds a beat that is not taken
+  rru_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= next_data;
+    skid_strobe <= next_strobe;
+    skid_last <= next_last;
+    skid_key <= next_key;
+    skid_offset <= next_offset;
+    skid_tag <= next_tag;
+    skid_done <= next_done;
+    skid_error <= next_error;
+  end
+
+  // output register, skid register first
   rru_clock_gate u_output_gate (
     .clk         (clk),
     .enable      (output_load),
@@ -228,17 +275,42 @@ module rru_egress
   );
 
   always_ff @(posedge output_clk) begin
-    plc_tdata <= next_data;
-    plc_tstrb <= next_strobe;
-    plc_tlast <= next_last;
-    plc_key <= next_key;
-    plc_offset <= next_offset;
-    done_tag <= next_tag;
-    output_done <= next_done;
-    done_error <= next_error;
+    if (skid_valid) begin
+      plc_tdata <= skid_data;
+      plc_tstrb <= skid_strobe;
+      plc_tlast <= skid_last;
+      plc_key <= skid_key;
+      plc_offset <= skid_offset;
+      output_tag <= skid_tag;
+      output_done <= skid_done;
+      output_error <= skid_error;
+    end else begin
+      plc_tdata <= next_data;
+      plc_tstrb <= next_strobe;
+      plc_tlast <= next_last;
+      plc_key <= next_key;
+      plc_offset <= next_offset;
+      output_tag <= next_tag;
+      output_done <= next_done;
+      output_error <= next_error;
+    end
   end
 
-  // done beat, in the cycle it is taken
-  assign done_valid = pop & output_done;
+  // Done beat and credit return. Both are registered here at the east edge, because the
+  // retire unit and the ingress credit count are too far away for plc_tready to reach.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_valid <= 1'b0;
+      pop <= 1'b0;
+    end else begin
+      done_valid <= taken & output_done;
+      pop <= taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    done_tag <= output_tag;
+    done_error <= output_error;
+  end
 
 endmodule

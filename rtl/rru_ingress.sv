@@ -2,7 +2,7 @@
 // Each accepted beat is registered as it came and framed in the next cycle: the first beat's
 // rsp_len gives the last expected beat, later beats are numbered against it, and beats past it
 // are surplus. A beat that is not surplus spends a credit when it is accepted, and the credit
-// comes back at the egress pop or at a drop in the merge.
+// comes back a cycle after the egress pops the beat, or at a drop in the merge.
 module rru_ingress
   import rru_pkg::*;
 (
@@ -82,14 +82,13 @@ module rru_ingress
 
   logic [6:0]                 used;
   logic [6:0]                 base;
-  logic [6:0]                 base_up;
-  logic [6:0]                 base_down;
   logic                       base_full;
   logic                       base_almost_full;
   logic                       spend;
+  logic                       spent;
 
   // handshake
-  assign rsp_tready = ready_q & reset_sync_n;
+  assign rsp_tready = (ready_q | pop_return) & reset_sync_n;
   assign accept = rsp_tvalid & rsp_tready;
 
   // ingress register
@@ -179,37 +178,25 @@ module rru_ingress
     end
   end
 
-  // Credits. The beat taken at this edge is judged surplus from the registered state, so it
-  // spends its credit at once. rsp_tvalid and plc_tready arrive late, so they only select
-  // among candidates that are ready early.
+  // Credits. A spent credit is added to the count a cycle late, so the late rsp_tvalid only
+  // chooses between two ready bits. A pop reaches the count a cycle late as well, through the
+  // egress register, but rsp_tready treats its credit as free as soon as it arrives.
   assign next_surplus = in_valid ? surplus_after : in_surplus;
   assign spend = accept & !next_surplus;
 
-  assign base = used - 7'(drop_return);
-  assign base_up = base + 1'b1;
-  assign base_down = base - 1'b1;
+  assign base = used + 7'(spent) - 7'(pop_return) - 7'(drop_return);
   assign base_full = (base == 7'(CREDITS));
   assign base_almost_full = (base == 7'(CREDITS - 1));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       used <= '0;
+      spent <= 1'b0;
       ready_q <= 1'b0;
     end else begin
-      case ({spend, pop_return})
-        2'b10: begin
-          used <= base_up;
-          ready_q <= !base_almost_full;
-        end
-        2'b01: begin
-          used <= base_down;
-          ready_q <= 1'b1;
-        end
-        default: begin
-          used <= base;
-          ready_q <= !base_full;
-        end
-      endcase
+      used <= base;
+      spent <= spend;
+      ready_q <= !base_full & !(spend & base_almost_full);
     end
   end
 

@@ -57,6 +57,7 @@ module rru_retire
   logic                  any_done;
   logic                  port_free;
   logic                  handshake;
+  logic                  closed;
   logic [TAG_BITS-1:0]   grant_tag;
   logic [CLASS_BITS-1:0] grant_class;
   logic                  grant_error;
@@ -201,14 +202,19 @@ module rru_retire
     end
   end
 
-  // open tag count
+  // Open tag count, for STATUS only. A completion is counted a cycle after its handshake,
+  // because cpl_ready arrives late and the count sits at the register block.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      closed <= 1'b0;
       open_count <= '0;
-    end else if (push_valid && !handshake) begin
-      open_count <= open_count + 8'd1;
-    end else if (handshake && !push_valid) begin
-      open_count <= open_count - 8'd1;
+    end else begin
+      closed <= handshake;
+      if (push_valid && !closed) begin
+        open_count <= open_count + 8'd1;
+      end else if (closed && !push_valid) begin
+        open_count <= open_count - 8'd1;
+      end
     end
   end
 

@@ -55,6 +55,7 @@ module rru_top
 
   // resets
   logic                                  reset_sync_n;
+  logic                                  egress_reset_sync_n;
   logic                                  ingress_reset_n;
   logic                                  post_reset_n;
   logic                                  egress_reset_n;
@@ -166,6 +167,17 @@ module rru_top
     .regs_reset_n    (regs_reset_n),
     .bank_reset_n    (bank_reset_n)
   );
+
+  // plc_tvalid is forced low by a register of its own, near the egress, because its output
+  // budget leaves too little of the cycle to come from the shared synchronizer. rst_n clears it
+  // at once, and it follows egress_reset_n, so it is released synchronously.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      egress_reset_sync_n <= 1'b0;
+    end else begin
+      egress_reset_sync_n <= egress_reset_n;
+    end
+  end
 
   // response path to the banks
   rru_ingress u_ingress (
@@ -459,7 +471,7 @@ module rru_top
   rru_egress u_egress (
     .clk          (clk),
     .rst_n        (egress_reset_n),
-    .reset_sync_n (reset_sync_n),
+    .reset_sync_n (egress_reset_sync_n),
     .scan_en      (scan_en),
     .merge_valid  (merge_valid),
     .merge_drop   (merge_drop),
