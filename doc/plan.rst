@@ -175,6 +175,16 @@ merge sees it dropped. With the host ready, a beat holds its credit for at most
 beat already in flight, because a beat is only accepted against a free entry.
 Surplus beats are discarded at the ingress and spend nothing.
 
+``plc_tready`` arrives late (610 ps of its 1,111 ps period is the host's), so it
+only selects what the placement output register and a skid register behind it
+load. Every decision upstream of them, the staging read, write and bypass, uses
+registered state. A popped beat's credit travels back to the ingress through a
+register, since the two sit at opposite edges of the die. The ingress counts a
+returning credit as free in the cycle it arrives, so ``rsp_tready`` falls exactly
+when 64 beats wait, as before. The done beat reaches the retire unit a cycle
+after it is taken, and its completion is valid three cycles after, the
+specification's limit.
+
 Drops are counted where they are seen in one place. The merge sees at most one
 slot per cycle, so one credit return and one counter event per cycle are enough.
 
@@ -240,8 +250,11 @@ asynchronous reset. ``rst_n`` enters a two-flop reset synchronizer that asserts
 at once and releases on the second edge. A short register pipeline then carries
 the synchronous reset to the top's logic, and one register per bank drives that
 bank's ``rst_n`` near its pins. ``rsp_tready``, ``post_ready``, ``plc_tvalid`` and
-``cpl_valid`` are each a register ANDed with the synchronizer's output, so they
-fall as soon as ``rst_n`` does. ``apb_presetn`` has its own synchronizer in the
+``cpl_valid`` are each a register ANDed with an asynchronously asserted copy of
+the core reset, so they fall as soon as ``rst_n`` does. For ``plc_tvalid`` that
+copy is a register of its own beside the egress, cleared by ``rst_n`` and
+released by the reset tree, because the path from the synchronizer on the south
+edge to the east pins did not fit in a cycle. ``apb_presetn`` has its own synchronizer in the
 APB domain, and ``apb_pready`` is forced low the same way.
 
 The minimum lengths follow from what each reset must clear. The core reset
