@@ -18,8 +18,7 @@ host write engine's budget) leaves about 440 ps inside the top. It fanned out
 through the staging pop into the SRAM read and write enables and addresses, the
 bypass load, the clock-gate enables, the credit counter at the west edge, and
 the done and error bits of all 128 tags in the retire unit. The cause was logic
-depth behind a late input, not placement, so the fix went into the RTL (commit
-of this record's second run):
+depth behind a late input, not placement, so the fix went into the RTL, commit 67dcac4:
 
 * The egress gained a skid register. Every staging decision now depends on
   registered state, and ``plc_tready`` reaches six endpoints.

@@ -30,6 +30,7 @@ step function-bank  signoff run signoff/rru_bank.toml --only lock,design,bench,m
 step function-top   signoff run signoff/rru_top.toml --only lock,design,bench,mutants -j 6 --out build/ci/signoff-function-top
 step flow-bank      make ci-flow
 step early-bank     signoff run signoff/rru_bank.toml --early build/rru_bank/3_place.odb -j 4 --out build/ci/signoff-early-bank
+step synth-top      make synth-top
 step early-top      signoff run signoff/rru_top.toml --early build/rru_top/1_synth.v -j 4 --out build/ci/signoff-early-top
 step floorplan-bank make check-floorplan-bank
 step floorplan-self make check-floorplan-selftest

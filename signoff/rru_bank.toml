@@ -19,6 +19,11 @@ sdc = ["constraints/rru_bank_shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
+# only in the top's bench, which tests the bank where it stands
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
 # Bank budgets from the top's floorplan (design plan, timing budgets)
 [[timing.port]]
 name = ["rsp_*", "post_*"]
@@ -53,3 +58,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and the chains stitched after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["post_tag[0]", "post_tag[1]"]
+reason = "the top sends a post to the bank of tag[1:0], so every post a bank sees has the same two low bits and the bank keeps only tag[6:2]"

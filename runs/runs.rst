@@ -1,0 +1,59 @@
+Runs
+====
+
+Every run that decided something, newest last. Timing is at SS with 5% OCV and
+30 ps setup uncertainty (hold at FF with 8 ps), with ideal clocks before the
+clock tree. Overflow and DRC are given once the run reached global and detailed
+routing. Figures that rest on the SRAMs' typical-only Liberty are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit (RTL, flow)
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um^2), utilization
+     - Record
+   * - bank-place-1
+     - ``rru_bank``
+     - c79702f, 948d394
+     - placement
+     - +131.0
+     - 0
+     - +2.0
+     - not run
+     - not run
+     - 4,874, 52%
+     - ``bank_place_1.rst``
+   * - top-place-1
+     - ``rru_top``
+     - ae053ed, 948d394
+     - placement
+     - -263.7
+     - -53,015
+     - -11.5
+     - not run
+     - not run
+     - 45,737, 53%
+     - ``top_place.rst``
+   * - top-place-2
+     - ``rru_top``
+     - 67dcac4, 948d394
+     - placement
+     - +52.5
+     - 0
+     - -9.7
+     - not run
+     - not run
+     - 46,130, 54%
+     - ``top_place.rst``
+
+Function and loop records:
+
+* ``loop_compare.rst``: the restructured and the original bitmap loop over every bench run, compared at every output in every cycle.
