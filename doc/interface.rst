@@ -500,3 +500,21 @@ counters), and a control write takes effect then. An access already answered whe
 ``rst_n`` falls (``apb_pready`` high, or rising within one ``clk`` cycle of the fall)
 completes with the value read before the reset. ``ID`` and ``CONFIG`` answer during
 a core reset too.
+
+ECO revision
+------------
+
+A second revision of the unit, delivered beside this one, changes what a transport
+error does. Everything above holds for it except the following.
+
+* A response with a nonzero syndrome for a tag with a post, whose segment is in the
+  window and that does not meet a post of its tag, completes the request at once:
+  every segment is marked landed and the completion carries the error bit.
+* This holds for a zero-length response and for a response that would otherwise be
+  a duplicate. Such a response is not dropped. It gives one placement beat per beat,
+  with no strobes, and the done flag on its last beat, so the completion still
+  follows its done beat. A duplicate's payload is not written again.
+* Any later response of the request is a duplicate.
+* A request that is already complete is not completed again.
+
+This revision is not built yet.
