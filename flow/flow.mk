@@ -7,6 +7,7 @@ BANK_FILES ?= $(shell tclsh flow/lib/files.tcl rru_bank)
 TOP_FILES ?= $(shell tclsh flow/lib/files.tcl rru_top)
 
 .PHONY: synth-bank floorplan-bank place-bank abstract-bank synth-top floorplan-top place-top
+.PHONY: scan-bank cts-bank grt-bank route-bank final-bank gds-bank eco-room-bank check-floorplan-bank-final
 .PHONY: ci-flow check-floorplan-bank check-floorplan-top check-floorplan-selftest FORCE
 
 # Stages depend on the content of their inputs. Each input has a hash file under
@@ -52,16 +53,74 @@ $(eval $(call level_stages,top,rru_top,$(TOP_BUILD),$(TOP_FILES),$(BLOCK_VIEWS))
 # Bank abstract: the LEF, and the Liberty views one corner to a session. The
 # views come from the functional SDC without driving cells, which would count
 # into every arc, and without derates, which the top applies to the views again.
+# They are made from the routed bank once it exists; for early top work,
+# 'make abstract-bank ABSTRACT_DB=build/rru_bank/3_place.odb' makes them from
+# placement.
+ABSTRACT_DB ?= $(if $(wildcard $(BANK_BUILD)/6_final.odb),$(BANK_BUILD)/6_final.odb,$(BANK_BUILD)/3_place.odb)
+ABSTRACT_INPUTS := $(ABSTRACT_DB) $(if $(findstring 6_final,$(ABSTRACT_DB)),$(BANK_BUILD)/6_final.spef)
+
 abstract-bank: $(BLOCK_VIEWS)
 
 $(BANK_BUILD)/abstract.sdc: $(call hashed,constraints/rru_bank_func.sdc)
 	grep -v -e set_driving_cell -e set_timing_derate constraints/rru_bank_func.sdc > $@
 
-$(BANK_BUILD)/rru_bank.lef: $(call hashed,$(BANK_BUILD)/3_place.odb flow/lib/abstract.tcl)
-	LEVEL=rru_bank BUILD=$(BANK_BUILD) CORNERS=tt VIEW=lef $(OPENROAD) -log $(BANK_BUILD)/abstract_lef.log flow/lib/abstract.tcl
+$(BANK_BUILD)/rru_bank.lef: $(call hashed,$(ABSTRACT_DB) flow/lib/abstract.tcl)
+	LEVEL=rru_bank BUILD=$(BANK_BUILD) CORNERS=tt VIEW=lef DATABASE=$(ABSTRACT_DB) $(OPENROAD) -log $(BANK_BUILD)/abstract_lef.log flow/lib/abstract.tcl
 
-$(BANK_BUILD)/rru_bank_%.lib: $(call hashed,$(BANK_BUILD)/3_place.odb $(BANK_BUILD)/abstract.sdc $(SESSION) flow/lib/abstract.tcl)
-	LEVEL=rru_bank BUILD=$(BANK_BUILD) CORNERS=$* VIEW=lib $(OPENROAD) -log $(BANK_BUILD)/abstract_$*.log flow/lib/abstract.tcl
+$(foreach corner,ss tt ff,$(BANK_BUILD)/rru_bank_$(corner).lib): $(BANK_BUILD)/rru_bank_%.lib: $(call hashed,$(ABSTRACT_INPUTS) $(BANK_BUILD)/abstract.sdc $(SESSION) flow/lib/abstract.tcl)
+	LEVEL=rru_bank BUILD=$(BANK_BUILD) CORNERS=$* VIEW=lib DATABASE=$(ABSTRACT_DB) $(OPENROAD) -log $(BANK_BUILD)/abstract_$*.log flow/lib/abstract.tcl
+
+# Bank back end: scan stitching, clock tree with timing repair, global and
+# detailed route, fill and the final views. Each stage reads its own settings
+# and the functional SDC again.
+BANK_SETTINGS := $(SESSION) flow/rru_bank/setup.tcl constraints/rru_bank_func.sdc
+BANK_STAGE = LEVEL=rru_bank BUILD=$(BANK_BUILD) $(OPENROAD) -log $(BANK_BUILD)/$(1).log flow/lib/$(2).tcl
+ASAP7 := /opt/orfs/flow/platforms/asap7
+ORFS_UTIL := /opt/orfs/flow/util
+
+scan-bank: $(BANK_BUILD)/3_scan.odb
+cts-bank: $(BANK_BUILD)/4_cts.odb
+grt-bank: $(BANK_BUILD)/5_1_grt.odb
+route-bank: $(BANK_BUILD)/5_2_route.odb
+final-bank: $(BANK_BUILD)/6_final.odb $(BANK_BUILD)/6_final.gds
+gds-bank: $(BANK_BUILD)/6_final.gds
+
+$(BANK_BUILD)/3_scan.odb: $(call hashed,$(BANK_BUILD)/3_place.odb $(BANK_SETTINGS) flow/lib/scan_stitch.tcl)
+	$(call BANK_STAGE,3_scan,scan_stitch)
+
+$(BANK_BUILD)/4_cts.odb: $(call hashed,$(BANK_BUILD)/3_scan.odb $(BANK_SETTINGS) flow/lib/report.tcl flow/lib/cts.tcl flow/rru_bank/clock.tcl)
+	$(call BANK_STAGE,4_cts,cts)
+
+$(BANK_BUILD)/5_1_grt.odb: $(call hashed,$(BANK_BUILD)/4_cts.odb $(BANK_SETTINGS) flow/lib/report.tcl flow/lib/global_route.tcl flow/rru_bank/clock.tcl)
+	$(call BANK_STAGE,5_1_grt,global_route)
+
+$(BANK_BUILD)/5_2_route.odb: $(call hashed,$(BANK_BUILD)/5_1_grt.odb $(BANK_SETTINGS) flow/lib/detail_route.tcl)
+	$(call BANK_STAGE,5_2_route,detail_route)
+
+$(BANK_BUILD)/6_final.odb: $(call hashed,$(BANK_BUILD)/5_2_route.odb $(BANK_SETTINGS) flow/lib/report.tcl flow/lib/final.tcl)
+	$(call BANK_STAGE,6_final,final)
+
+$(BANK_BUILD)/6_final.def $(BANK_BUILD)/6_final.v $(BANK_BUILD)/6_final.spef: $(BANK_BUILD)/6_final.odb ;
+
+# GDS: KLayout merges the cells' layouts into the DEF with the platform's
+# technology and layer map. The technology's LEF paths are written relative to
+# the DEF's folder, where KLayout looks for them. The SRAMs have no layout
+# and stay empty cells.
+$(BANK_BUILD)/klayout.lyt: $(ASAP7)/KLayout/asap7.lyt
+	python3 $(ORFS_UTIL)/generate_klayout_tech.py --template $< --output $@ --reference-dir $(BANK_BUILD) \
+	    --lef-files $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(ASAP7)/lef/fakeregfile_128x64.lef
+
+$(BANK_BUILD)/6_final.gds: $(call hashed,$(BANK_BUILD)/6_final.def) $(BANK_BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=rru_bank -rd in_def=$$(realpath $(BANK_BUILD))/6_final.def \
+	    -rd in_files="$(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	    -rd seal_file="" -rd layer_map="" -rd tech_file=$(BANK_BUILD)/klayout.lyt -rd out_file=$@.new \
+	    -r $(ORFS_UTIL)/def2stream.py > $(BANK_BUILD)/6_gds.log 2>&1 || { tail $(BANK_BUILD)/6_gds.log; exit 1; }
+	mv $@.new $@
+
+# ECO room in the bitmap loop cluster of the routed bank
+eco-room-bank: $(BANK_BUILD)/6_final.odb
+	ECO_ROOM=1 LEVEL=rru_bank BUILD=$(BANK_BUILD) DATABASE=$< $(OPENROAD) flow/lib/eco_room.tcl
 
 # CI: the bank through placement, held to its constraints, macros and supplies
 ci-flow: $(BANK_BUILD)/3_place.odb
@@ -70,6 +129,9 @@ ci-flow: $(BANK_BUILD)/3_place.odb
 # floorplan and scan targets
 check-floorplan-bank: $(BANK_BUILD)/3_place.odb
 	LEVEL=rru_bank BUILD=$(BANK_BUILD) DATABASE=$(BANK_BUILD)/3_place.odb FLOORPLAN=$(BANK_BUILD)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan-bank-final: $(BANK_BUILD)/6_final.odb
+	LEVEL=rru_bank BUILD=$(BANK_BUILD) DATABASE=$(BANK_BUILD)/6_final.odb FLOORPLAN=$(BANK_BUILD)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 check-floorplan-top: $(TOP_BUILD)/3_place.odb
 	LEVEL=rru_top BUILD=$(TOP_BUILD) BLOCK_VIEWS=$(BANK_BUILD) DATABASE=$(TOP_BUILD)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl

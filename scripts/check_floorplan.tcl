@@ -98,7 +98,15 @@ foreach bterm [$block getBTerms] {
     if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
         continue
     }
-    foreach iterm [[$bterm getNet] getITerms] {
+    # through the port buffer and any hold buffers after it
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    while {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+        set loads [$net getITerms]
+        set loads [lmap iterm $loads {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    }
+    foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getName] eq "SI"} {
             incr stitched
             break
@@ -161,6 +169,20 @@ if {$design eq "rru_bank"} {
     result "SRAM orientation" [expr {$orientations eq "R0" && [llength $srams] == 4}] "[llength $srams] in $orientations"
     result "SRAM columns" [expr {[llength $columns] == 2}] "[llength $columns]"
     result "SRAM pins facing logic" [expr {$facing == [llength $srams]}] "$facing of [llength $srams]"
+
+    # ECO room among the bitmap row flops, and on their clock leaves once the tree is built
+    source flow/lib/eco_room.tcl
+    source flow/$design/clock.tcl
+    set room [eco_room $block]
+    result "ECO room in the loop cluster" [expr {[dict get $room free_um2] >= [dict get $room needed_um2]}] \
+        [format "%.1f um2 free, %.1f um2 needed" [dict get $room free_um2] [dict get $room needed_um2]]
+    if {[dict get $room leaves] == 0} {
+        result "ECO room on clock leaves" 1 "no tree yet"
+    } else {
+        set spare [expr {$leaf_fanout_limit - [dict get $room widest_leaf]}]
+        result "ECO room on clock leaves" [expr {$spare >= 3}] \
+            "widest of [dict get $room leaves] leaves drives [dict get $room widest_leaf], limit $leaf_fanout_limit"
+    }
 } else {
     # die twice as wide as tall
     set ratio [expr {double([$die dx]) / [$die dy]}]

@@ -1,16 +1,30 @@
 # Bank abstract for the top: the LEF, or the Liberty view of the one corner loaded
 source flow/lib/session.tcl
-read_db $build/3_place.odb
+set database $::env(DATABASE)
+set routed [expr {[file rootname [file tail $database]] eq "6_final"}]
+read_db $database
 
+# Views are written beside the old ones and then renamed, because the top's
+# stages may be reading them.
 if {$::env(VIEW) eq "lef"} {
-    write_abstract_lef -bloat_occupied_layers $build/$design.lef
+    write_abstract_lef -bloat_occupied_layers $build/$design.lef.new
+    file rename -force $build/$design.lef.new $build/$design.lef
     exit
 }
 
 # The view's arcs count from the ports, so the SDC has no driving cells, and
-# the clock source latency stays out of them.
+# the clock source latency stays out of them. A routed bank is timed with its
+# built tree and extracted wires.
+if {$routed} {
+    set ::clock_tree_built 1
+}
 read_sdc $build/abstract.sdc
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+    read_spef [file rootname $database].spef
+} else {
+    estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${design}_$corners -cell_name $design $build/${design}_$corners.lib
+write_timing_model -library_name ${design}_$corners -cell_name $design $build/${design}_$corners.lib.new
+file rename -force $build/${design}_$corners.lib.new $build/${design}_$corners.lib

@@ -1,0 +1,110 @@
+# Stage 4: clock tree, then setup and hold repair at both corners
+source flow/lib/session.tcl
+source flow/lib/report.tcl
+source flow/$level/clock.tcl
+read_db $build/3_scan.odb
+read_sdc $sdc_func
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal M2-$top_routing_layer -clock $clock_routing_layers
+
+# SRAM clock pins
+# The tree builder gives macros a tree of their own, which clocks them well
+# ahead of the flops. Their clock pins come off the root before the tree and
+# go onto the nearest register leaf after it.
+set root [[$block findBTerm clk] getNet]
+set macro_clock_pins {}
+foreach iterm [$root getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend macro_clock_pins $iterm
+    }
+}
+foreach iterm $macro_clock_pins {
+    $iterm disconnect
+}
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_enable -sink_clustering_size $leaf_sinks -sink_clustering_max_diameter $leaf_diameter \
+    -balance_levels -repair_clock_nets
+
+# Leaf nets: clock buffers driving flops, on the ungated tree only, because
+# the SRAMs must see every edge.
+proc on_root {net root} {
+    while {$net ne $root} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [[$driver getMaster] getName] ni $::clock_buffers} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 1
+}
+set leaves {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $clock_buffers} {
+        continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || ![on_root $net $root]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            lappend leaves [list $inst $net]
+            break
+        }
+    }
+}
+foreach iterm $macro_clock_pins {
+    lassign [$iterm getAvgXY] found x y
+    set nearest ""
+    set best 1e12
+    foreach leaf $leaves {
+        lassign [[[lindex $leaf 0] findITerm Y] getAvgXY] found leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest [lindex $leaf 1]
+        }
+    }
+    $iterm connect $nearest
+    puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$nearest getName], [format %.1f [expr {$best / 1000.0}]] um from its buffer"
+}
+
+# port budgets against the built tree
+set ::clock_tree_built 1
+read_sdc $sdc_func
+
+# The enable is left free for repair, so that shift paths get their hold
+# buffers and the clock gates pass edges. Its setup is a shift-mode matter at
+# 10 ns and is left out here.
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+
+estimate_parasitics -placement
+report_figures "clock tree, before repair"
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# figures with the enable held as in functional operation
+estimate_parasitics -placement
+set_case_analysis 0 [get_ports scan_en]
+report_figures "clock tree"
+report_clock_skew -setup
+report_clock_skew -hold
+report_clock_latency
+report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded > $build/4_cts_timing.rpt
+report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_expanded >> $build/4_cts_timing.rpt
+write_db $build/4_cts.odb

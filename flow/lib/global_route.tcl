@@ -1,0 +1,51 @@
+# Stage 5a: global route, with timing judged and repaired on its parasitics
+source flow/lib/session.tcl
+source flow/lib/report.tcl
+source flow/$level/clock.tcl
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $sdc_func
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_routing_layers -signal M2-$top_routing_layer -clock $clock_routing_layers
+# At the platform's 0.25, and at 0.15 once the hold buffers are in, the north
+# band above the SRAM columns, where the inputs come in, overflows by a track
+# or two. Total use is under 40%, so a smaller reserve leaves the detailed
+# router enough room.
+set_global_routing_layer_adjustment M2-$top_routing_layer 0.10
+
+# Congestion stops the stage, so a written database has no overflow.
+global_route -congestion_iterations 50 -congestion_report_file $build/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_figures "global route, before repair"
+
+# repair on routed wires, the enable free as after the tree
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# The repaired netlist is routed afresh: an incremental route of its new
+# buffers ran for half an hour in overflow passes, where a full one converges.
+global_route -congestion_iterations 50 -congestion_report_file $build/5_1_congestion_repair.rpt -verbose
+global_connect
+
+# ASAP7's technology LEF has no antenna rules, so this finds nothing today.
+if {[check_antennas] > 0} {
+    repair_antennas -iterations 3
+    check_antennas
+}
+
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
+report_figures "global route"
+report_clock_skew -setup
+report_clock_skew -hold
+report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded > $build/5_1_grt_timing.rpt
+report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_expanded >> $build/5_1_grt_timing.rpt
+write_db $build/5_1_grt.odb
