@@ -53,7 +53,27 @@ routing. Figures that rest on the SRAMs' typical-only Liberty are estimates.
      - not run
      - 46,130, 54%
      - ``top_place.rst``
+   * - bank-grt-1
+     - ``rru_bank``
+     - 67dcac4, 2bca2eb
+     - global route, after scan stitching, clock tree and repair
+     - +38.7
+     - 0
+     - -2.0 (TNS -5.4)
+     - 0
+     - not run
+     - 5,373, 58%
+     - below
 
 Function and loop records:
 
 * ``loop_compare.rst``: the restructured and the original bitmap loop over every bench run, compared at every output in every cycle.
+
+bank-grt-1 is the first run past placement, with figures read from the flow's
+own stage reports (global route with placement-based wire estimates, not
+extracted parasitics). Eight scan chains are stitched; the clock tree has about
+325 ps of insertion and 218 ps of skew, most of it between the clock-gated
+payload stages and the free-running flops; the worst hold skew, -141 ps, is
+from a segment table update register to an SRAM write clock pin. Hold at FF is -2.0 ps on 5 ps of total
+negative slack after repair. Detailed routing was still running when this table
+was written, so there is no DRC count, GDS or sign-off run yet.

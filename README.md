@@ -9,8 +9,8 @@ as four hardened banks (`rru_bank`) under a top (`rru_top`) with 27 SRAM macros.
 ![rru_top after placement: banks and SRAMs dark grey, retire unit red, egress green, register block brown, keep-out pink](runs/rru_top_place.png)
 
 **Status: both levels placed at full size, with timing met at SS before the
-clock tree. Nothing is signed off.** Clock trees, routing, GDS and the whole
-sign-off run are the next step.
+clock tree, and the bank through its clock tree and global route. Nothing is
+signed off.** Detailed routing, GDS and the whole sign-off run are the next step.
 
 ## Targets and results
 
@@ -18,6 +18,7 @@ sign-off run are the next step.
 |---|---|---|---|
 | Core clock at SS with OCV, bank | 900 MHz (1.111 ns) | WNS +131.0 ps, TNS 0, after placement with ideal clocks | bank-place-1, c79702f |
 | Core clock at SS with OCV, top | 900 MHz (1.111 ns) | WNS +52.5 ps, TNS 0, after placement with ideal clocks | top-place-2, 67dcac4 |
+| Core clock at SS with OCV, bank after clock tree and global route | 900 MHz | WNS +38.7 ps, TNS 0; no overflow | bank-grt-1, 2bca2eb |
 | Hold at FF | no violation | -9.7 ps at the top, +2.0 ps at the bank, before the clock tree and hold repair | same runs |
 | Response throughput | 1,000 beats per 1,000 cycles | `FIGURE rsp_beats_per_kcycle 1000` | bench run `workload`, 67dcac4 |
 | Header to first placement | at most 14 cycles | `FIGURE header_latency_cycles 10` | bench run `latency`, 67dcac4 |
@@ -38,8 +39,10 @@ testbench with its reference model, constraints of both modes at both levels, th
 flow through placement at both levels with the bank's abstract, and the CI checks.
 
 Open:
-- Clock trees, scan stitching, routing, fill, GDS, the bank's views from its
-  routed database, and the whole sign-off run at each level.
+- The bank's detailed route, fill, GDS and views from its routed database (the
+  stages exist; the first run had not finished), the top's scan stitching,
+  clock tree and routing, and the whole sign-off run at each level. The bank's
+  clock tree has 218 ps of skew and hold at FF is -2.0 ps after repair.
 - Power, IR drop and the top's feed points.
 - Synthesis merges the reset tree's fan-out registers, the four bank resets
   among them, into one flop.
