@@ -30,12 +30,20 @@ package rru_model_pkg;
     longint     rsp_cycle;
     longint     accept_cycle;
     int         beat;
+    bit         breach;
   } placement_t;
+
+  // Events of a contract breach count under one reading only. SPEC_READING judges the late
+  // copy against the repost as the segment and verdict rules read, and STALE_READING drops it.
+  localparam int CERTAIN = 0;
+  localparam int SPEC_READING = 1;
+  localparam int STALE_READING = 2;
 
   typedef struct {
     int      id;
     realtime at;
     realtime margin;
+    int      reading;
   } count_event_t;
 
   // A clear window: the clear took effect somewhere in [begin_time, end_time].
@@ -90,6 +98,20 @@ package rru_model_pkg;
     int         beat;
     bit         framing_seen;
     longint     first_cycle;
+    bit         rsp_breach;
+
+    // Contract breach: a late copy of an old response of breach_tag met its repost at the
+    // same base PSN. Until the copy's slot reaches the placement port we allow both readings,
+    // and the tag's state under the stale reading is kept here.
+    bit         breach_open;
+    int         breach_tag;
+    bit [31:0]  breach_landed;
+    bit         breach_complete;
+    bit         breach_error;
+    int         breach_beats;
+    int         breach_event;
+    int         breach_landings = 0;
+    int         breach_drops = 0;
 
     // placements in flight, and credits held by kept beats
     placement_t expected[$];
@@ -131,6 +153,8 @@ package rru_model_pkg;
       in_response = 0;
       expected.delete();
       kept_in_unit = 0;
+      breach_open = 0;
+      breach_beats = 0;
       if (now > 0.0)
         epochs.push_back('{begin_time: now, end_time: now, core_reset: 1});
     endfunction
@@ -139,11 +163,12 @@ package rru_model_pkg;
       epochs.push_back('{begin_time: begin_time, end_time: end_time, core_reset: 0});
     endfunction
 
-    function void record(int id, realtime at, realtime margin);
+    function void record(int id, realtime at, realtime margin, int reading = CERTAIN);
       count_event_t e;
       e.id = id;
       e.at = at;
       e.margin = margin;
+      e.reading = reading;
       events.push_back(e);
     endfunction
 
@@ -196,9 +221,11 @@ package rru_model_pkg;
       return post_beats_left == 0;
     endfunction
 
-    // Responses, one accepted beat at a time
+    // Responses, one accepted beat at a time. late_copy marks a copy that the bench sends in
+    // breach of the requester's contract.
     function string response_beat(longint cycle, realtime now, bit [511:0] data, bit tlast,
-                                  bit [6:0] tag, bit [23:0] psn, bit [12:0] len, bit [2:0] syndrome);
+                                  bit [6:0] tag, bit [23:0] psn, bit [12:0] len, bit [2:0] syndrome,
+                                  bit late_copy = 0);
       string message;
       message = "";
 
@@ -209,6 +236,9 @@ package rru_model_pkg;
         beat = 0;
         framing_seen = 0;
         first_cycle = cycle;
+        rsp_breach = 0;
+        if (breach_open && tag == breach_tag)
+          message = $sformatf("stimulus: response of tag %0d before its late copy was resolved", tag);
         expected_beats = (len == 0) ? 1 : (int'(len) + 63) / 64;
         if (syndrome != 0)
           record(SYNDROME_COUNT, now, visibility);
@@ -218,13 +248,21 @@ package rru_model_pkg;
           record(FRAMING_COUNT, now, visibility);
         end
         else begin
-          message = judge(cycle, tag, psn);
+          realtime drop_margin;
+          drop_margin = visibility + (expected_beats + 16) * clk_period;
+          if (message == "")
+            message = judge(cycle, tag, psn);
+          if (late_copy && verdict == ACCEPTED && !breach_open && message == "") begin
+            open_breach(tag);
+            breach_event = events.size();
+            record(STALE_COUNT + tag[1:0], now, drop_margin, STALE_READING);
+          end
           if (verdict == ACCEPTED && syndrome != 0)
             error[tag] = 1;
           if (verdict == DUPLICATE)
-            record(DUP_COUNT + tag[1:0], now, visibility + (expected_beats + 16) * clk_period);
+            record(DUP_COUNT + tag[1:0], now, drop_margin);
           if (verdict == STALE)
-            record(STALE_COUNT + tag[1:0], now, visibility + (expected_beats + 16) * clk_period);
+            record(STALE_COUNT + tag[1:0], now, drop_margin);
         end
         verdicts[verdict]++;
       end
@@ -250,6 +288,42 @@ package rru_model_pkg;
       if (tlast)
         in_response = 0;
       return message;
+    endfunction
+
+    function void open_breach(bit [6:0] tag);
+      breach_open = 1;
+      breach_tag = tag;
+      breach_landed = landed[tag];
+      breach_complete = complete[tag];
+      breach_error = error[tag];
+      rsp_breach = 1;
+    endfunction
+
+    // The copy's first beat reached the port (spec reading) or a later beat came first (stale reading).
+    function void resolve_breach(int reading);
+      if (reading == SPEC_READING) begin
+        events.delete(breach_event);
+        foreach (expected[i])
+          expected[i].breach = 0;
+        breach_landings++;
+      end
+      else begin
+        events[breach_event].reading = CERTAIN;
+        while (expected.size() != 0 && expected[0].breach) begin
+          void'(expected.pop_front());
+          kept_in_unit--;
+        end
+        landed[breach_tag] = breach_landed;
+        complete[breach_tag] = breach_complete;
+        error[breach_tag] = breach_error;
+        breach_drops++;
+      end
+      breach_open = 0;
+      breach_beats = 0;
+    endfunction
+
+    function bit breach_pending();
+      return breach_open;
     endfunction
 
     function string judge(longint cycle, bit [6:0] tag, bit [23:0] psn);
@@ -300,6 +374,7 @@ package rru_model_pkg;
       p.accept_cycle = cycle;
       p.beat = beat;
       p.done = 0;
+      p.breach = rsp_breach;
       if (beat == expected_beats - 1 && !short_end) begin
         landed[rsp_tag][rsp_segment] = 1;
         if (&(landed[rsp_tag] | ~((64'd1 << count[rsp_tag]) - 1))) begin
@@ -309,29 +384,51 @@ package rru_model_pkg;
       end
       expected.push_back(p);
       kept_in_unit++;
+      breach_beats += p.breach;
     endfunction
 
     // Placement port
     function string placement_taken(longint cycle, bit [511:0] data, bit [63:0] strb, bit last,
                                     bit [55:0] beat_key, bit [31:0] beat_offset);
       placement_t p;
+      string after;
+      after = "";
+      if (breach_open && expected.size() != 0 && expected[0].breach) begin
+        p = expected[0];
+        if (beat_matches(p, data, strb, last, beat_key, beat_offset))
+          resolve_breach(SPEC_READING);
+        else begin
+          resolve_breach(STALE_READING);
+          after = $sformatf(" (tag %0d's late copy taken as dropped)", p.tag);
+        end
+      end
       if (expected.size() == 0)
-        return $sformatf("placement beat at offset %h with none expected", beat_offset);
+        return $sformatf("placement beat at offset %h with none expected%s", beat_offset, after);
       p = expected.pop_front();
       kept_in_unit--;
       placed_beats++;
       if (strb != p.strb || beat_offset != p.offset || last != p.last || beat_key != p.key)
-        return $sformatf("placement of tag %0d beat %0d (response at cycle %0d): strb %h offset %h last %0d key %h, expected strb %h offset %h last %0d key %h",
-                         p.tag, p.beat, p.rsp_cycle, strb, beat_offset, last, beat_key, p.strb, p.offset, p.last, p.key);
+        return $sformatf("placement of tag %0d beat %0d (response at cycle %0d): strb %h offset %h last %0d key %h, expected strb %h offset %h last %0d key %h%s",
+                         p.tag, p.beat, p.rsp_cycle, strb, beat_offset, last, beat_key, p.strb, p.offset, p.last, p.key, after);
       for (int lane = 0; lane < 64; lane++)
         if (p.strb[lane] && data[8*lane +: 8] != p.data[8*lane +: 8])
-          return $sformatf("placement of tag %0d beat %0d (response at cycle %0d): lane %0d holds %h, expected %h",
-                           p.tag, p.beat, p.rsp_cycle, lane, data[8*lane +: 8], p.data[8*lane +: 8]);
+          return $sformatf("placement of tag %0d beat %0d (response at cycle %0d): lane %0d holds %h, expected %h%s",
+                           p.tag, p.beat, p.rsp_cycle, lane, data[8*lane +: 8], p.data[8*lane +: 8], after);
       if (p.done) begin
         done[p.tag] = 1;
         done_cycle[p.tag] = cycle;
       end
       return "";
+    endfunction
+
+    function bit beat_matches(placement_t p, bit [511:0] data, bit [63:0] strb, bit last,
+                              bit [55:0] beat_key, bit [31:0] beat_offset);
+      if (strb != p.strb || beat_offset != p.offset || last != p.last || beat_key != p.key)
+        return 0;
+      for (int lane = 0; lane < 64; lane++)
+        if (p.strb[lane] && data[8*lane +: 8] != p.data[8*lane +: 8])
+          return 0;
+      return 1;
     endfunction
 
     // Completion port, called on every edge with cpl_valid high, before placement_taken
@@ -443,7 +540,8 @@ package rru_model_pkg;
           if (events[k].id != id)
             continue;
           ambiguous = epochs[i].core_reset ? 0.0 : events[k].margin;
-          if (events[k].at > epochs[i].end_time && events[k].at + events[k].margin <= from)
+          if (events[k].at > epochs[i].end_time && events[k].at + events[k].margin <= from &&
+              events[k].reading == CERTAIN)
             lo++;
           if (events[k].at > epochs[i].begin_time - ambiguous && events[k].at <= to)
             hi++;
@@ -460,7 +558,7 @@ package rru_model_pkg;
       int n;
       n = 0;
       foreach (events[k])
-        if (events[k].id == id && events[k].at > epochs[$].end_time)
+        if (events[k].id == id && events[k].at > epochs[$].end_time && events[k].reading == CERTAIN)
           n++;
       return n;
     endfunction

@@ -173,6 +173,7 @@ module rru_tb;
   longint  rsp_beats_total = 0;
   longint  post_beats_total = 0;
   longint  header_cycle[128] = '{default: 0};
+  longint  post_end_cycle[128] = '{default: 0};
   longint  first_beat_cycle[$];
   int      first_beat_tag[$];
   longint  completion_cycle[$];
@@ -297,7 +298,8 @@ module rru_tb;
       if (rsp_hs) begin
         bit first;
         first = !model.in_response;
-        message = model.response_beat(cycle, $realtime, rsp_tdata, rsp_tlast, rsp_tag, rsp_psn, rsp_len, rsp_syndrome);
+        message = model.response_beat(cycle, $realtime, rsp_tdata, rsp_tlast, rsp_tag, rsp_psn, rsp_len, rsp_syndrome,
+                                      rsp_current.late_copy);
         if (message != "")
           fail(message);
         if (first) begin
@@ -309,8 +311,10 @@ module rru_tb;
         rsp_beats_total++;
       end
 
-      if (model.kept_in_unit > STAGING_ENTRIES)
-        fail($sformatf("%0d beats accepted and waiting, more than the %0d credits", model.kept_in_unit, STAGING_ENTRIES));
+      // a late copy's beats may have been dropped, so they do not count against the limit
+      if (model.kept_in_unit - model.breach_beats > STAGING_ENTRIES)
+        fail($sformatf("%0d beats accepted and waiting, more than the %0d credits",
+                       model.kept_in_unit - model.breach_beats, STAGING_ENTRIES));
     end
 
     while (drop_cycle.size() != 0 && drop_cycle[0] + 16 < cycle)
@@ -421,6 +425,7 @@ module rru_tb;
       if (post_index == post_current.beats) begin
         post_busy = 0;
         post_last_end = cycle;
+        post_end_cycle[post_current.beat[0][6:0]] = cycle;
         traffic.post_taken(post_current.tag, cycle);
       end
     end
@@ -704,17 +709,40 @@ module rru_tb;
   function automatic void post(int tag, int class_number, int segments, longint at = 0,
                                int offset_low = -1, int base = -1);
     bit [31:0] offsets[32];
-    post_item_t p;
     foreach (offsets[i]) begin
       offsets[i] = $urandom();
       if (offset_low >= 0)
         offsets[i][5:0] = 6'(offset_low);
     end
+    post_offsets(tag, class_number, segments, offsets, at, base);
+  endfunction
+
+  function automatic void post_offsets(int tag, int class_number, int segments, bit [31:0] offsets[32],
+                                       longint at = 0, int base = -1);
+    post_item_t p;
     psn_of[tag] = (base >= 0) ? 24'(base) : psn_of[tag] + 24'($urandom_range(5000, 2000));
     p = make_post(tag, class_number, segments, psn_of[tag], {$urandom(), $urandom()}, offsets);
     p.tag = -1;
     p.at_cycle = at;
     post_queue.push_back(p);
+  endfunction
+
+  // Distinct unaligned offsets, no two with the same low six bits
+  function automatic void distinct_offsets(output bit [31:0] offsets[32]);
+    int lanes[$];
+    for (int lane = 1; lane < 64; lane++)
+      lanes.push_back(lane);
+    lanes.shuffle();
+    foreach (offsets[i]) begin
+      bit unique_upper;
+      do begin
+        offsets[i] = {26'($urandom()), 6'(lanes[i])};
+        unique_upper = 1;
+        for (int k = 0; k < i; k++)
+          if (offsets[k][31:6] == offsets[i][31:6])
+            unique_upper = 0;
+      end while (!unique_upper);
+    end
   endfunction
 
   function automatic void post_raw(bit [127:0] header, int beats, longint at = 0);
@@ -744,6 +772,25 @@ module rru_tb;
     r = make_response(tag, psn, len, beats, syndrome);
     r.at_cycle = at;
     rsp_queue.push_back(r);
+  endfunction
+
+  function automatic void respond_copy(rsp_item_t copy, longint at);
+    copy.at_cycle = at;
+    copy.late_copy = 1;
+    rsp_queue.push_back(copy);
+  endfunction
+
+  task automatic wait_closed(int tag);
+    while (model.tag_open(tag))
+      @(posedge clk);
+  endtask
+
+  function automatic bit completion_error(int tag);
+    foreach (completion_word[i])
+      if (completion_word[i][6:0] == tag)
+        return completion_word[i][10];
+    fail($sformatf("no completion of tag %0d", tag));
+    return 0;
   endfunction
 
   function automatic int random_len(int max_beats);
@@ -911,6 +958,54 @@ module rru_tb;
                      relative, first_beat_cycle[0], header_cycle[tag]));
   endtask
 
+  // Posts of up to 32 segments with every beat in consecutive cycles and the next post straight
+  // behind, three tags per bank, then one response for each segment in random order.
+  task automatic back_to_back_posts();
+    int        tags[$];
+    int        counts[$];
+    longint    start;
+    longint    header_at;
+    bit [31:0] offsets[32];
+    int        pairs[$];
+
+    for (int i = 0; i < 3; i++) begin
+      int banks[$];
+      banks = '{0, 1, 2, 3};
+      banks.shuffle();
+      foreach (banks[b])
+        tags.push_back(4 * (20 + i) + banks[b]);
+    end
+    counts = '{32, 32, 31, 30, 29, 28, 27, 26, 25, 17, 9, 2};
+    counts.shuffle();
+
+    start = cycle + 4;
+    foreach (tags[i]) begin
+      distinct_offsets(offsets);
+      post_offsets(tags[i], i % 8, counts[i], offsets, start);
+    end
+    wait_posts();
+    header_at = start;
+    foreach (tags[i]) begin
+      if (header_cycle[tags[i]] != header_at)
+        fail($sformatf("post of tag %0d taken at cycle %0d, expected %0d right behind the one before",
+                       tags[i], header_cycle[tags[i]], header_at));
+      if (post_end_cycle[tags[i]] != header_at + post_beats_for(counts[i]) - 1)
+        fail($sformatf("post of tag %0d was not taken in consecutive cycles", tags[i]));
+      header_at += post_beats_for(counts[i]);
+    end
+
+    foreach (tags[i])
+      for (int n = 0; n < counts[i]; n++)
+        pairs.push_back(32 * i + n);
+    pairs.shuffle();
+    foreach (pairs[k])
+      respond(tags[pairs[k] / 32], pairs[k] % 32, chance(25) ? 64 + random_len(1) : random_len(1));
+    wait_idle();
+    foreach (tags[i])
+      if (model.tag_open(tags[i]))
+        fail($sformatf("tag %0d still open after a response for every segment", tags[i]));
+  endtask
+
   task automatic run_loop();
     int order[$];
 
@@ -978,6 +1073,10 @@ module rru_tb;
         respond(tag, order[i], random_len(2));
       wait_idle();
     end
+
+    $display("loop: back-to-back posts of up to 32 segments in every bank, twice over the same tags");
+    back_to_back_posts();
+    back_to_back_posts();
 
     $display("loop: random one-beat responses to a few tags with many repeats");
     traffic.one_beat_pct = 100;
@@ -1206,6 +1305,44 @@ module rru_tb;
     traffic.stopping = 1;
   endtask
 
+  // One segment: at s + 2 a short response (128 bytes, tlast on its only beat) with a syndrome,
+  // at s + 3 a complete one without. The completion must carry the error.
+  task automatic syndrome_then_landing(int tag, int syndrome);
+    longint s;
+    s = cycle + 6;
+    clear_logs();
+    post(tag, tag % 8, 1, s);
+    respond(tag, 0, 128, 1, syndrome, s + 2);
+    respond(tag, 0, random_len(1), -1, 0, s + 3);
+    wait_idle();
+    if (header_cycle[tag] != s || first_beat_cycle.size() != 2 ||
+        first_beat_cycle[0] != s + 2 || first_beat_cycle[1] != s + 3)
+      fail($sformatf("tag %0d: header and responses not at s, s + 2 and s + 3", tag));
+    if (!completion_error(tag))
+      fail($sformatf("tag %0d: completion without the error of its short response at cycle %0d", tag, s + 2));
+  endtask
+
+  // Two segments: the first response has a syndrome, the other segment follows in the next
+  // cycle without one. Order 2 makes the first response two beats long.
+  task automatic syndrome_then_clean_segment(int tag, int order, int syndrome);
+    longint s;
+    int     first;
+    int     beats;
+    s = cycle + 6;
+    first = (order == 1) ? 1 : 0;
+    beats = (order == 2) ? 2 : 1;
+    clear_logs();
+    post(tag, tag % 8, 2, s);
+    respond(tag, first, 64 * (beats - 1) + random_len(1), -1, syndrome, s + 3);
+    respond(tag, 1 - first, random_len(1), -1, 0, s + 3);
+    wait_idle();
+    if (header_cycle[tag] != s || first_beat_cycle.size() != 2 ||
+        first_beat_cycle[0] != s + 3 || first_beat_cycle[1] != s + 3 + beats)
+      fail($sformatf("tag %0d: responses not at s + 3 and right behind", tag));
+    if (!completion_error(tag))
+      fail($sformatf("tag %0d: completion without the error of segment %0d at cycle %0d", tag, first, s + 3));
+  endtask
+
   task automatic run_retire();
     int tags[8][$];
     int first;
@@ -1350,6 +1487,16 @@ module rru_tb;
       wait_idle();
     end
 
+    $display("retire: a short response with a syndrome one cycle ahead of the landing one, in every bank");
+    for (int bank = 0; bank < 4; bank++)
+      for (int round = 0; round < 2; round++)
+        syndrome_then_landing(4 * (24 + round) + bank, 1 + (2 * bank + round) % 7);
+
+    $display("retire: a syndrome on one segment and none on the other in the next cycle, in every bank");
+    for (int bank = 0; bank < 4; bank++)
+      for (int round = 0; round < 3; round++)
+        syndrome_then_clean_segment(4 * (26 + round) + bank, round, 1 + (3 * bank + round) % 7);
+
     $display("retire: random short requests in all classes with completion stalls and rejected posts");
     traffic.one_beat_pct = 80;
     traffic.max_len = 256;
@@ -1451,6 +1598,80 @@ module rru_tb;
     traffic.late_pct = 10;
   endtask
 
+  // Requests in every bank, some segments landed and one completion held, then rst_n at its
+  // minimum length. Every response for the old requests must then be stale: nothing is placed
+  // or completes, and each bank's STALE_COUNT counts them. Fresh posts of the same tags then
+  // complete as usual.
+  task automatic reset_clears_contexts();
+    int        tags[$];
+    int        counts[128];
+    int        stale[4];
+    int        pairs[$];
+    int        completions;
+    bit [31:0] data;
+
+    stale = '{default: 0};
+    cpl_release_cycle = longint'(1) << 60;
+    for (int i = 0; i < 3; i++)
+      for (int bank = 0; bank < 4; bank++) begin
+        int tag;
+        tag = 4 * (5 + 9 * i) + bank;
+        tags.push_back(tag);
+        counts[tag] = (i == 0) ? 1 : $urandom_range(12, 3);
+        post(tag, (i + 2 * bank) % 8, counts[tag]);
+      end
+    wait_posts();
+    foreach (tags[i]) begin
+      int tag;
+      tag = tags[i];
+      for (int n = 0; n < (counts[tag] + 1) / 2; n++)
+        respond(tag, n, random_len(3));
+    end
+    wait_responses();
+    while (model.expected.size() != 0)
+      @(posedge clk);
+    wait_cycles(8);
+    if (!cpl_valid)
+      fail("no completion waiting before the core reset");
+
+    core_reset_pulse();
+    wait_core_up();
+    cpl_release_cycle = -1;
+    completions = model.completions;
+    foreach (tags[i])
+      for (int n = 0; n < counts[tags[i]]; n++)
+        pairs.push_back(32 * tags[i] + n);
+    pairs.shuffle();
+    foreach (pairs[k]) begin
+      int tag;
+      tag = pairs[k] / 32;
+      respond(tag, pairs[k] % 32, random_len(3), -1, chance(20) ? $urandom_range(7, 1) : 0);
+      stale[tag % 4]++;
+    end
+    wait_idle();
+    wait_cycles(60);
+    if (model.completions != completions)
+      fail("a request posted before the core reset completed after it");
+    for (int bank = 0; bank < 4; bank++) begin
+      apb_read(STALE_ADDR + 12'(4 * bank), data);
+      if (data != stale[bank])
+        fail($sformatf("STALE_COUNT%0d is %0d after %0d responses for requests cleared by the reset", bank, data, stale[bank]));
+      apb_read(DUP_ADDR + 12'(4 * bank), data);
+      if (data != 0)
+        fail($sformatf("DUP_COUNT%0d is %0d after the reset, expected 0", bank, data));
+    end
+
+    foreach (tags[i])
+      post(tags[i], i % 8, counts[tags[i]]);
+    wait_posts();
+    pairs.shuffle();
+    foreach (pairs[k])
+      respond(pairs[k] / 32, pairs[k] % 32, random_len(3));
+    wait_idle();
+    if (model.completions != completions + tags.size())
+      fail($sformatf("%0d of %0d reposted requests completed after the reset", model.completions - completions, tags.size()));
+  endtask
+
   task automatic run_reset_core();
     apb_result_t result;
     bit [31:0] data;
@@ -1497,6 +1718,10 @@ module rru_tb;
         fail($sformatf("counter read across a core reset returned %0d, expected 0", result.data));
       wait_core_up();
     end
+    check_status(0);
+
+    $display("reset_core: responses for requests of every bank posted before a core reset");
+    reset_clears_contexts();
     check_status(0);
   endtask
 
@@ -1589,8 +1814,72 @@ module rru_tb;
     end
   endtask
 
+  // Contract breach: tag T completes and is posted again at the same base PSN while a copy of
+  // one of its old responses is still to come, and the copy follows the repost. The copy may land
+  // in the repost or be dropped, and a response of a marker tag in the same bank follows it
+  // in the next cycle. Every other tag is held to the model as usual. Tags 120 to 127 and class 7
+  // are kept out of the random traffic, so that a round does not wait behind its long requests.
+  bit breach_stop = 0;
+  bit breach_busy = 0;
+  int breach_rounds = 0;
+
+  task automatic wait_post_end(int tag);
+    while (post_end_cycle[tag] < 0)
+      @(posedge clk);
+  endtask
+
+  task automatic late_copy_breaches();
+    breach_busy = 1;
+    while (!breach_stop) begin
+      int        tag;
+      int        marker;
+      int        old_count;
+      int        new_count;
+      int        segment;
+      int        base;
+      rsp_item_t copy;
+      longint    at;
+
+      tag = 120 + breach_rounds % 4;
+      marker = tag + 4;
+      old_count = $urandom_range(3, 1);
+      segment = $urandom_range(old_count - 1);
+      new_count = $urandom_range(3, segment + 1);
+
+      post_end_cycle[tag] = -1;
+      post(tag, 7, old_count);
+      wait_post_end(tag);
+      base = psn_of[tag];
+      for (int n = 0; n < old_count; n++) begin
+        int len;
+        len = random_len(3);
+        respond(tag, n, len);
+        if (n == segment)
+          copy = make_response(tag, psn_of[tag] + 24'(n), len, -1, chance(25) ? $urandom_range(7, 1) : 0);
+      end
+      wait_closed(tag);
+
+      post_end_cycle[tag] = -1;
+      post(marker, 7, 1);
+      post(tag, 7, new_count, 0, -1, base);
+      wait_post_end(tag);
+      at = post_end_cycle[tag] + 2 + $urandom_range(4);
+      respond_copy(copy, at);
+      respond(marker, 0, random_len(2), -1, 0, at);
+      wait_closed(marker);
+      if (model.breach_pending())
+        fail($sformatf("late copy of tag %0d still unresolved after the marker completed", tag));
+
+      for (int n = 0; n < new_count; n++)
+        respond(tag, n, random_len(2));
+      wait_closed(tag);
+      breach_rounds++;
+    end
+    breach_busy = 0;
+  endtask
+
   task automatic run_random();
-    $display("random: mixed traffic with stalls on both output ports");
+    $display("random: mixed traffic with stalls on both output ports, and late copies against reposts");
     reset_traffic_profile();
     traffic.max_len = 1024;
     traffic.max_segments = 12;
@@ -1598,13 +1887,26 @@ module rru_tb;
     traffic.late_pct = 25;
     traffic.response_gap_pct = 10;
     traffic.post_pct = 60;
+    for (int tag = 120; tag < 128; tag++)
+      traffic.reserved[tag] = 1;
+    traffic.class_mask = 8'h7F;
     traffic.running = 1;
+    fork
+      late_copy_breaches();
+    join_none
     for (int phase = 0; phase < 12; phase++) begin
       plc_ready_pct = (phase % 4 == 0) ? 100 : 40 + 15 * (phase % 4);
       cpl_ready_pct = (phase % 3 == 0) ? 100 : 50;
       ready_burst = (phase % 2) ? 8 : 1;
       wait_cycles(10000);
     end
+    breach_stop = 1;
+    while (breach_busy)
+      @(posedge clk);
+    $display("random: %0d late copies, %0d placed in the repost, %0d dropped",
+             breach_rounds, model.breach_landings, model.breach_drops);
+    if (breach_rounds == 0 || model.breach_landings + model.breach_drops != breach_rounds)
+      fail("late copies not all resolved");
     host_ready();
     traffic.stopping = 1;
   endtask

@@ -21,6 +21,7 @@ package rru_traffic_pkg;
     longint    at_cycle;
     int        gap;
     bit        retransmit;
+    bit        late_copy;
   } rsp_item_t;
 
   function automatic int beats_for(int len);
@@ -64,6 +65,7 @@ package rru_traffic_pkg;
     r.at_cycle = 0;
     r.gap = 0;
     r.retransmit = 0;
+    r.late_copy = 0;
     return r;
   endfunction
 
@@ -93,6 +95,7 @@ package rru_traffic_pkg;
 
     typedef enum int {FREE, QUEUED, POSTED} tag_state_t;
     tag_state_t state[TAGS];
+    bit         reserved[TAGS];
     bit [23:0]  next_psn[TAGS];
     bit [23:0]  base[TAGS];
     int         segments[TAGS];
@@ -107,6 +110,7 @@ package rru_traffic_pkg;
     function new();
       for (int t = 0; t < TAGS; t++) begin
         state[t] = FREE;
+        reserved[t] = 0;
         next_psn[t] = $urandom();
       end
     endfunction
@@ -144,10 +148,19 @@ package rru_traffic_pkg;
       for (int i = 0; i < TAGS; i++) begin
         int tag;
         tag = (start + i) % TAGS;
-        if (tag % tag_stride == 0 && state[tag] == FREE)
+        if (tag % tag_stride == 0 && state[tag] == FREE && !reserved[tag])
           return tag;
       end
       return -1;
+    endfunction
+
+    // Any tag that the directed part of a run has not kept for itself
+    function int random_tag();
+      int tag;
+      do
+        tag = $urandom_range(TAGS - 1);
+      while (reserved[tag]);
+      return tag;
     endfunction
 
     function int pick_class();
@@ -169,7 +182,7 @@ package rru_traffic_pkg;
 
       // A rejected post: a bad count, or a tag whose request cannot complete before it
       if (chance(bad_post_pct)) begin
-        tag = $urandom_range(TAGS - 1);
+        tag = random_tag();
         count = chance(50) ? 0 : $urandom_range(63, 33);
         if (state[tag] == QUEUED || (state[tag] == POSTED && unsent(tag)))
           count = $urandom_range(32, 1);
@@ -250,14 +263,14 @@ package rru_traffic_pkg;
 
       if (!stopping && chance(stale_pct)) begin
         int tag;
-        tag = $urandom_range(TAGS - 1);
+        tag = random_tag();
         r = make_response(tag, next_psn[tag] + 24'($urandom_range(100000, 5000)), random_length(), -1,
                           chance(syndrome_pct) ? $urandom_range(7, 1) : 0);
         return 1;
       end
       if (!stopping && chance(zero_pct)) begin
         int tag;
-        tag = $urandom_range(TAGS - 1);
+        tag = random_tag();
         r = make_response(tag, base[tag] + 24'($urandom_range(3)), 0, $urandom_range(3, 1),
                           chance(50) ? $urandom_range(7, 1) : 0);
         return 1;
