@@ -77,3 +77,13 @@ payload stages and the free-running flops; the worst hold skew, -141 ps, is
 from a segment table update register to an SRAM write clock pin. Hold at FF is -2.0 ps on 5 ps of total
 negative slack after repair. Detailed routing was still running when this table
 was written, so there is no DRC count, GDS or sign-off run yet.
+
+The detailed route of the same database (bank-route-1) was stopped after four
+iterations and 59 minutes, to end the session between runs. Router violations
+went from 18,659 to 7,964, 7,771 and 5,245, shorts, end-of-line keep-out and cut
+spacing on M2 to M5, so it was converging slowly. The global route before it had
+needed its layer adjustment lowered from the platform's 0.25 to 0.10 to clear
+an overflow of 105 to 152 in the north band above the SRAM columns, where the
+inputs come in. That setting probably lets the global route overfill the band,
+so the next run should relieve the band at placement (for example a soft
+blockage above the SRAMs) and route at 0.15 to 0.2 again.
