@@ -20,7 +20,7 @@ signed off.** Detailed routing, GDS and the whole sign-off run are the next step
 | Core clock at SS with OCV, top | 900 MHz (1.111 ns) | WNS +52.5 ps, TNS 0, after placement with ideal clocks | top-place-2, 67dcac4 |
 | Core clock at SS with OCV, bank after clock tree and global route | 900 MHz | WNS +38.7 ps, TNS 0; no overflow | bank-grt-1, 2bca2eb |
 | Hold at FF | no violation | -9.7 ps at the top, +2.0 ps at the bank, before the clock tree and hold repair | same runs |
-| Response throughput | 1,000 beats per 1,000 cycles | `FIGURE rsp_beats_per_kcycle 1000` | bench run `workload`, sign-off function check at the final commit |
+| Response throughput | 1,000 beats per 1,000 cycles | `FIGURE rsp_beats_per_kcycle 1000` | bench run `workload`, sign-off function check, 4792c0e |
 | Header to first placement | at most 14 cycles | `FIGURE header_latency_cycles 10` | bench run `latency`, same run |
 | Restructured loop cycle-identical to the original | every output, every cycle | identical over all twelve bench runs | `runs/loop_compare.rst` |
 | Bank size | 26,000 cells planned | 22,020 synthesized, 24,462 placed; planned size corrected to 22,000 | bank-place-1 |
@@ -50,7 +50,7 @@ Open:
   (placement padding on the row flops) had no effect.
 - The retire unit sits in the north band, not at the north end of the east
   region as planned.
-- Mutants: both levels pass the bars (run at commit of this README). The new
+- Mutants: both levels pass the bars (sign-off function check at commit 4792c0e). The new
   reset test caught bank 0's reset stuck inactive. Still alive: the bank's post
   stage valid not cleared by reset, which needs a test that resets the core while
   a post is inside a bank and then checks that its tag is stale; and three that
