@@ -91,7 +91,7 @@ var
   requests: array [tag_t] of request_t;
   order: array [class_t] of order_t;
 
--- helpers
+-- functions
 
 function all_landed(t: tag_t): boolean;
 begin

@@ -137,7 +137,7 @@ var
   header_last_cycle: array [tag_t] of boolean;
   post_last_cycle: array [tag_t] of boolean;
 
--- helpers
+-- functions
 
 function segment_of(psn: psn_t; base: psn_t): psn_t;
 begin

@@ -702,7 +702,7 @@ module rru_tb;
       @(posedge clk);
   endtask
 
-  // Directed stimulus helpers
+  // Directed stimulus tasks
 
   bit [23:0] psn_of[128] = '{default: 0};
 
