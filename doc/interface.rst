@@ -377,7 +377,10 @@ Flow control and throughput
 ``rsp_tready`` is high whenever the unit is out of reset and has a free credit.
 The unit holds one credit for each staging entry, 64 in all. Each accepted beat
 that is not surplus spends one. A credit comes back when its beat leaves on the
-placement port or is dropped. With ``plc_tready`` held high the credits never
+placement port or is dropped, and is free again two cycles after its beat left:
+a beat that leaves in cycle ``p`` frees ``rsp_tready`` from cycle ``p + 2``, so
+with 63 beats waiting and one leaving in cycle ``p``, ``rsp_tready`` may be low
+in cycle ``p + 1``. With ``plc_tready`` held high the credits never
 run out, so one response beat is accepted every cycle (1,000 beats per 1,000
 cycles). When the host stalls, up to 64 beats wait in the unit, after which
 ``rsp_tready`` falls.

@@ -2,7 +2,7 @@
 // Each accepted beat is registered as it came and framed in the next cycle: the first beat's
 // rsp_len gives the last expected beat, later beats are numbered against it, and beats past it
 // are surplus. A beat that is not surplus spends a credit when it is accepted, and the credit
-// comes back a cycle after the egress pops the beat, or at a drop in the merge.
+// is free again two cycles after the egress pops the beat, or after a drop in the merge.
 module rru_ingress
   import rru_pkg::*;
 (
@@ -88,7 +88,7 @@ module rru_ingress
   logic                       spent;
 
   // handshake
-  assign rsp_tready = (ready_q | pop_return) & reset_sync_n;
+  assign rsp_tready = ready_q & reset_sync_n;
   assign accept = rsp_tvalid & rsp_tready;
 
   // ingress register
@@ -180,7 +180,9 @@ module rru_ingress
 
   // Credits. A spent credit is added to the count a cycle late, so the late rsp_tvalid only
   // chooses between two ready bits. A pop reaches the count a cycle late as well, through the
-  // egress register, but rsp_tready treats its credit as free as soon as it arrives.
+  // egress register at the east edge, and its credit is free for rsp_tready in the cycle
+  // after it arrives: rsp_tready comes from registers at the west edge only, since the pop
+  // register cannot reach the rsp_tready pin across the die in one cycle.
   assign next_surplus = in_valid ? surplus_after : in_surplus;
   assign spend = accept & !next_surplus;
 

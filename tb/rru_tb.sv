@@ -185,9 +185,15 @@ module rru_tb;
   int      latency_max = 0;
   int      latency_samples = 0;
 
-  // drop credits still possibly held: accept cycles of dropped beats
+  // credits held at the last edge
   longint  drop_cycle[$];
-  int      held_history[4] = '{default: 0};
+  longint  copy_cycle[$];
+  longint  copy_low_cycle = -1;
+  int      copy_low_credits = 0;
+  int      credits_held = 0;
+  int      credits_held_copy_dropped = 0;
+  int      copies_placed = 0;
+  int      copies_dropped = 0;
 
   // AXI hold on the outputs
   bit         plc_waiting = 0;
@@ -308,6 +314,8 @@ module rru_tb;
         end
         if (model.verdict != ACCEPTED && model.beat <= model.expected_beats)
           drop_cycle.push_back(cycle);
+        if (model.verdict == ACCEPTED && model.rsp_breach && model.breach_pending())
+          copy_cycle.push_back(cycle);
         rsp_beats_total++;
       end
 
@@ -317,21 +325,42 @@ module rru_tb;
                        model.kept_in_unit - model.breach_beats, STAGING_ENTRIES));
     end
 
-    while (drop_cycle.size() != 0 && drop_cycle[0] + 16 < cycle)
+    // late copy decided at this edge
+    if (model.breach_drops != copies_dropped) begin
+      copies_dropped = model.breach_drops;
+      if (copy_low_cycle >= 0)
+        fail($sformatf("rsp_tready low in cycle %0d with %0d of %0d credits held, the late copy being dropped",
+                       copy_low_cycle, copy_low_credits, STAGING_ENTRIES));
+      foreach (copy_cycle[i])
+        drop_cycle.push_back(copy_cycle[i]);
+      drop_cycle.sort();
+      copy_cycle.delete();
+    end
+    if (model.breach_landings != copies_placed) begin
+      copies_placed = model.breach_landings;
+      copy_low_cycle = -1;
+      copy_cycle.delete();
+    end
+
+    // credits for the next cycle
+    while (drop_cycle.size() != 0 && drop_cycle[0] + 16 <= cycle)
       void'(drop_cycle.pop_front());
-    held_history[cycle % 4] = model.kept_in_unit + drop_cycle.size();
+    while (copy_cycle.size() != 0 && copy_cycle[0] + 16 <= cycle)
+      void'(copy_cycle.pop_front());
+    credits_held = model.kept_in_unit + int'(plc_hs) + drop_cycle.size();
+    credits_held_copy_dropped = credits_held - model.breach_beats + copy_cycle.size();
   end
 
-  // rsp_tready may be low only when every credit is held by a beat waiting for the host,
-  // or by a dropped beat accepted in the last 16 cycles.
+  // A beat taken at the last edge still holds its credit in this cycle, and a dropped beat
+  // holds one for 16 cycles after it was accepted. While a late copy is undecided, a low
+  // rsp_tready that only the copy's kept beats explain is judged once the copy is placed or dropped.
   function automatic void check_credits_exhausted();
-    int held;
-    held = 0;
-    for (int i = 1; i < 4; i++)
-      if (held_history[(cycle - i) % 4] > held)
-        held = held_history[(cycle - i) % 4];
-    if (held < STAGING_ENTRIES)
-      fail($sformatf("rsp_tready low with at most %0d of %0d credits held", held, STAGING_ENTRIES));
+    if (credits_held < STAGING_ENTRIES)
+      fail($sformatf("rsp_tready low with %0d of %0d credits held", credits_held, STAGING_ENTRIES));
+    if (credits_held_copy_dropped < STAGING_ENTRIES && copy_low_cycle < 0) begin
+      copy_low_cycle = cycle;
+      copy_low_credits = credits_held_copy_dropped;
+    end
   endfunction
 
   function automatic void check_latency(placement_t p);
@@ -661,6 +690,8 @@ module rru_tb;
     traffic.reset_state();
     abort_core_drivers();
     drop_cycle.delete();
+    copy_cycle.delete();
+    copy_low_cycle = -1;
   endtask
 
   task automatic core_reset_release();
