@@ -170,7 +170,8 @@ Credit loop
 The ingress holds one credit for each staging entry, 64 in all. A beat spends
 its credit when it is accepted and gets it back when the egress pops it or the
 merge sees it dropped. With the host ready, a beat holds its credit for at most
-10 cycles (ingress to placement register), so at most 10 credits are out and
+12 cycles (10 from the ingress to the placement register and 2 on the way
+back), so at most 12 credits are out and
 ``rsp_tready`` never falls. When the host stalls, the 64 entries absorb every
 beat already in flight, because a beat is only accepted against a free entry.
 Surplus beats are discarded at the ingress and spend nothing.
@@ -180,8 +181,14 @@ only selects what the placement output register and a skid register behind it
 load. Every decision upstream of them, the staging read, write and bypass, uses
 registered state. A popped beat's credit travels back to the ingress through a
 register, since the two sit at opposite edges of the die. The ingress counts a
-returning credit as free in the cycle it arrives, so ``rsp_tready`` falls exactly
-when 64 beats wait, as before. The done beat reaches the retire unit a cycle
+returning credit in the cycle it arrives, and ``rsp_tready`` sees it a cycle
+later, since ``rsp_tready`` comes from registers at the west edge only. It was
+first counted as free in the cycle it arrived, by an OR of the pop register
+into ``rsp_tready``; global route of the top showed that path from the east
+edge to the west pin at -855 ps against the pin's 500 ps output budget
+(top-grt-2, runs/top_route.rst). The credit is now free two cycles after its
+beat leaves, which the 64 entries absorb: with the host ready at most 12
+credits are out. The done beat reaches the retire unit a cycle
 after it is taken, and its completion is valid three cycles after, the
 specification's limit.
 
@@ -365,8 +372,12 @@ the east region (45 um). The four banks stand in one row, ``u_bank0`` at the wes
 to ``u_bank3`` at the east, all in R0, and ``u_bank3`` moves east by the monitor
 site. The keep-out of 25 by 25 um for the chip's thermal and process monitor sits
 between ``u_bank2`` and ``u_bank3`` at mid-height of the bank row. It has a
-placement blockage and routing obstructions on M1 to M4, and rows stop at its
-edges. The north band (41 um) carries the forward and post buses and the post
+placement blockage and routing obstructions on M1 to M4. The channels are plain:
+rows stop at them over the bank row's height, the monitor site included, so no
+cell is placed between banks. Because M7 runs north-south, nothing east-west
+crosses a bank, and a wire between cells in two channels has to go round a bank
+through a band. With cells in the channels, the first global route of the top
+took clock nets between channels to four times their length. The north band (41 um) carries the forward and post buses and the post
 unit, the south band (36 um) the return slots, the merge, the counters and the
 APB block. The bands are taller than the planned 30 and 25 um because the bank
 came out shorter than planned and the die keeps its 2:1 ratio. The east region
