@@ -201,8 +201,8 @@ check-floorplan-bank-final: $(BANK_BUILD)/6_final.odb
 check-floorplan-top: $(TOP_BUILD)/3_place.odb
 	LEVEL=rru_top BUILD=$(TOP_BUILD) BLOCK_VIEWS=$(BANK_BUILD) DATABASE=$(TOP_BUILD)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
-# The check must fail on a bank with a mirrored SRAM and on a top with a cell in
-# the monitor site, each for that reason.
+# The check must fail on a bank with a mirrored SRAM, on a top with a cell in
+# the monitor site and on a top with a cell in a bank channel, each for that reason.
 check-floorplan-selftest: $(BANK_BUILD)/3_place.odb $(TOP_BUILD)/3_place.odb
 	DATABASE=$(BANK_BUILD)/3_place.odb OUTPUT=$(BANK_BUILD)/selftest_sram_turned.odb $(OPENROAD) tests/cases/sram_turned.tcl
 	! LEVEL=rru_bank BUILD=$(BANK_BUILD) DATABASE=$(BANK_BUILD)/selftest_sram_turned.odb FLOORPLAN=$(BANK_BUILD)/2_floorplan.odb \
@@ -212,4 +212,8 @@ check-floorplan-selftest: $(BANK_BUILD)/3_place.odb $(TOP_BUILD)/3_place.odb
 	! LEVEL=rru_top BUILD=$(TOP_BUILD) BLOCK_VIEWS=$(BANK_BUILD) DATABASE=$(TOP_BUILD)/selftest_keep_out.odb \
 	    $(OPENROAD) scripts/check_floorplan.tcl > $(TOP_BUILD)/selftest_keep_out.log 2>&1
 	grep '^FAIL keep-out free of cells' $(TOP_BUILD)/selftest_keep_out.log
-	@echo "check_floorplan selftest: both bad inputs rejected"
+	DATABASE=$(TOP_BUILD)/3_place.odb OUTPUT=$(TOP_BUILD)/selftest_channel.odb $(OPENROAD) tests/cases/cell_in_channel.tcl
+	! LEVEL=rru_top BUILD=$(TOP_BUILD) BLOCK_VIEWS=$(BANK_BUILD) DATABASE=$(TOP_BUILD)/selftest_channel.odb \
+	    $(OPENROAD) scripts/check_floorplan.tcl > $(TOP_BUILD)/selftest_channel.log 2>&1
+	grep '^FAIL channels free of cells' $(TOP_BUILD)/selftest_channel.log
+	@echo "check_floorplan selftest: every bad input rejected"

@@ -266,6 +266,22 @@ if {$design eq "rru_bank"} {
             set widest [expr {max($widest, $gap)}]
         }
         result "bank channels" [expr {$widest < 12}] [format "widest %.1f um, under 12" $widest]
+
+        # plain channels: no cell between neighbouring banks over the bank row's height
+        set in_channels {}
+        foreach west [lrange $banks 0 2] east [lrange $banks 1 3] {
+            set x0 [[$west getBBox] xMax]
+            set x1 [[$east getBBox] xMin]
+            set y0 [[$west getBBox] yMin]
+            set y1 [[$west getBBox] yMax]
+            foreach inst [$block getInsts] {
+                set box [$inst getBBox]
+                if {![[$inst getMaster] isBlock] && [$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+                    lappend in_channels [$inst getName]
+                }
+            }
+        }
+        result "channels free of cells" [expr {![llength $in_channels]}] "[llength $in_channels] cells [lrange $in_channels 0 2]"
     }
 
     set orientations [lsort -unique [lmap inst [instances_of $macro_masters] {$inst getOrient}]]

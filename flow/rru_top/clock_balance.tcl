@@ -9,6 +9,13 @@
 set ::clock_tree_built 1
 read_sdc $sdc_func
 estimate_parasitics -placement
+
+# The SRAM buffers lengthen the nets above the leaves after the tree's own wire
+# repair, so those nets are repaired again: one such net reached eleven SRAMs
+# over 280 um and took 460 ps in global route (top-grt-2).
+repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
 set dbu [$block getDbUnitsPerMicron]
 set tap_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 

@@ -67,24 +67,42 @@ foreach layer {M1 M2 M3 M4} {
         {*}[lmap value $keep_out_box {expr {round($value * $dbu)}}]
 }
 
-# Rows stop at the monitor site, so that neither taps nor supply rails enter it.
-set site_box [lmap value $keep_out_box {expr {round($value * $dbu)}}]
-lassign $site_box site_x0 site_y0 site_x1 site_y1
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMax] <= $site_y0 || [$box yMin] >= $site_y1} {
-        continue
+# The channels between banks are plain: rows stop at them over the bank row's
+# height, the monitor site included, so that no cell is placed there. M7 runs
+# north-south, so a wire between cells in two channels has to go round a bank
+# through a band; clock nets between channels routed up to four times their
+# length in the first global route (top-grt-2).
+proc cut_rows {box} {
+    set block [ord::get_db_block]
+    lassign $box cut_x0 cut_y0 cut_x1 cut_y1
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMax] <= $cut_y0 || [$row_box yMin] >= $cut_y1} {
+            continue
+        }
+        if {[$row_box xMax] <= $cut_x0 || [$row_box xMin] >= $cut_x1} {
+            continue
+        }
+        set name [$row getName]
+        set site [$row getSite]
+        set orient [$row getOrient]
+        set spacing [$row getSpacing]
+        set west_sites [expr {max(0, ($cut_x0 - [$row_box xMin]) / $spacing)}]
+        set east_x [expr {max([$row_box xMin], [$row_box xMin] + (($cut_x1 - [$row_box xMin] + $spacing - 1) / $spacing) * $spacing)}]
+        set east_sites [expr {max(0, ([$row_box xMax] - $east_x) / $spacing)}]
+        odb::dbRow_destroy $row
+        if {$west_sites > 0} {
+            odb::dbRow_create $block ${name}_west $site [$row_box xMin] [$row_box yMin] $orient HORIZONTAL $west_sites $spacing
+        }
+        if {$east_sites > 0} {
+            odb::dbRow_create $block ${name}_east $site $east_x [$row_box yMin] $orient HORIZONTAL $east_sites $spacing
+        }
     }
-    set name [$row getName]
-    set site [$row getSite]
-    set orient [$row getOrient]
-    set spacing [$row getSpacing]
-    set west_sites [expr {($site_x0 - [$box xMin]) / $spacing}]
-    set east_x [expr {[$box xMin] + (($site_x1 - [$box xMin] + $spacing - 1) / $spacing) * $spacing}]
-    set east_sites [expr {([$box xMax] - $east_x) / $spacing}]
-    odb::dbRow_destroy $row
-    odb::dbRow_create $block ${name}_west $site [$box xMin] [$box yMin] $orient HORIZONTAL $west_sites $spacing
-    odb::dbRow_create $block ${name}_east $site $east_x [$box yMin] $orient HORIZONTAL $east_sites $spacing
+}
+foreach west [lrange $banks 0 2] east [lrange $banks 1 3] {
+    set west_box [$west getBBox]
+    set east_box [$east getBBox]
+    cut_rows [list [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]]
 }
 
 # east region: staging buffer in two columns of five, key table on the west
