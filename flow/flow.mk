@@ -156,9 +156,16 @@ $(TOP_BUILD)/5_2_route.odb: $(call hashed,$(TOP_BUILD)/5_1_grt.odb $(TOP_SETTING
 route-top-run:
 	$(call TOP_STAGE,5_2_route,detail_route)
 
-$(TOP_BUILD)/6_final.odb: $(call hashed,$(TOP_BUILD)/5_2_route.odb $(TOP_SETTINGS) flow/lib/report.tcl flow/lib/final.tcl flow/lib/eco_slew.tcl)
+# The top's final database gets a timing ECO on its routed wires before the
+# slew fix.
+$(TOP_BUILD)/6_final.odb: $(call hashed,$(TOP_BUILD)/5_2_route.odb $(TOP_SETTINGS) flow/lib/report.tcl flow/lib/final.tcl flow/lib/eco_timing.tcl $(TOP_CLOCK) flow/lib/eco_slew.tcl)
 	$(call TOP_STAGE,6_final,final)
+	$(MAKE) --no-print-directory THREADS=8 eco-timing-top-run
 	$(call TOP_STAGE,6_eco_slew,eco_slew)
+
+.PHONY: eco-timing-top-run
+eco-timing-top-run:
+	$(call TOP_STAGE,6_eco_timing,eco_timing)
 
 $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef: $(TOP_BUILD)/6_final.odb ;
 

@@ -137,3 +137,56 @@ The repair of top-grt-2 was still running when this record was written, so the
 top has no detailed route, GDS or sign-off run yet. The next run needs the
 credit return retimed (an RTL change, for which this report is the reason) and
 the clock wires into the east region buffered against the routed detour.
+
+top-grt-3: plain channels, credit return retimed
+------------------------------------------------
+
+The first global route had put clock nets between channels at up to four times
+their length. M7 runs north-south and the banks use M2 to M6, so nothing
+east-west crosses a bank, and a net from a cell in one channel to a cell in the
+next has to go round the bank through a band. A probe on the top-grt-2 database
+listed the longest clock nets against their half-perimeter:
+
+.. code-block:: text
+
+   net14058                                   grt 486.2 hpwl 281.9 pins 16
+   clock_tap_u_egress_u_skid_gate_u_icg_net0  grt 396.1 hpwl  92.9 pins  2
+   clock_tap_u_merge_u_merge_gate_u_icg_net0  grt 354.5 hpwl 100.3 pins  2
+
+The second net ran from the channel between ``u_bank1`` and ``u_bank2`` up to
+the north band, east along it and down again. The channels are now plain, as the
+plan has them: rows stop in them over the bank row's height, and the floorplan
+check fails on a cell there. The nets above the SRAM clock buffers, which are
+hung on the tree after its own wire repair, get a second wire repair. The credit
+return no longer reaches ``rsp_tready`` in the cycle it arrives (an RTL change,
+ee8ec1e).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - top-grt-2 setup SS / hold FF (ps)
+     - top-grt-3 setup SS / hold FF (ps)
+   * - clock tree, after its repair (placement estimates)
+     - -31.5 / -27.9
+     - +5.6 / +10.9
+   * - global route, before repair
+     - -855.3 / -273.9
+     - -175.8 / -48.2
+   * - global route, after repair and a fresh route
+     - not reached
+     - -128.4 / -32.8
+
+The global route took 4 minutes instead of 10 and its repair 12 minutes, with
+no overflow (22.7% of the resources). The worst setup path is now the return
+from ``u_bank3`` into the merge register in the south band, 887 ps from the
+bank's pin, with the bank's clock pin 87 ps later than its target, since no tap
+of the tree is early enough for the bank farthest from the root:
+
+.. code-block:: text
+
+    93.49  423.81 ^ u_bank3/clk (rru_bank)
+   392.36  816.16 ^ u_bank3/plc_valid (rru_bank)
+   ...
+    82.97 1703.88 ^ merge_data[121]_reg/D (SDFHx1_ASAP7_75t_L)
+   -128.44   slack (VIOLATED)
