@@ -156,12 +156,16 @@ $(TOP_BUILD)/5_2_route.odb: $(call hashed,$(TOP_BUILD)/5_1_grt.odb $(TOP_SETTING
 route-top-run:
 	$(call TOP_STAGE,5_2_route,detail_route)
 
-# The top's final database gets a timing ECO on its routed wires before the
-# slew fix.
-$(TOP_BUILD)/6_final.odb: $(call hashed,$(TOP_BUILD)/5_2_route.odb $(TOP_SETTINGS) flow/lib/report.tcl flow/lib/final.tcl flow/lib/eco_timing.tcl $(TOP_CLOCK) flow/lib/eco_slew.tcl)
+$(TOP_BUILD)/6_final.odb: $(call hashed,$(TOP_BUILD)/5_2_route.odb $(TOP_SETTINGS) flow/lib/report.tcl flow/lib/final.tcl flow/lib/eco_slew.tcl)
 	$(call TOP_STAGE,6_final,final)
-	$(MAKE) --no-print-directory THREADS=8 eco-timing-top-run
 	$(call TOP_STAGE,6_eco_slew,eco_slew)
+
+# Timing ECO on the top's routed wires, rewriting 6_final in place. It is not
+# part of the final stage yet: on top-route-1 its detailed route stopped with
+# DRT-1231 (pins without an access point) after its second iteration.
+.PHONY: eco-timing-top
+eco-timing-top:
+	$(MAKE) --no-print-directory THREADS=8 TOP_BUILD=$(TOP_BUILD) eco-timing-top-run
 
 .PHONY: eco-timing-top-run
 eco-timing-top-run:

@@ -13,9 +13,8 @@ read_sdc $sdc_func
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 
-# Estimates serve the nets that the repair changes; the extracted wires are
-# read over them for every other net.
-estimate_parasitics -placement
+# Extracted wires for every net. Placement estimates read on top of them stop
+# the repair with EST-0104.
 foreach corner $corners {
     read_spef -corner $corner $build/6_final.spef
 }
