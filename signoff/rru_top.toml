@@ -131,3 +131,64 @@ built = "build/rru_top/feed.toml"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches (transparent low, on the launching clock) in front of every bank and where a top scan segment enters the APB clock"
+
+# Unused and constant pins of the interface specification (Ports, Completion format, Registers)
+[[allow]]
+what = "constant_output"
+names = ["cpl_data[11]", "cpl_data[12]", "cpl_data[13]", "cpl_data[14]", "cpl_data[15]", "cpl_data[16]", "cpl_data[17]",
+         "cpl_data[18]", "cpl_data[19]", "cpl_data[20]", "cpl_data[21]", "cpl_data[22]", "cpl_data[23]", "cpl_data[24]",
+         "cpl_data[25]", "cpl_data[26]", "cpl_data[27]", "cpl_data[28]", "cpl_data[29]", "cpl_data[30]", "cpl_data[31]"]
+reason = "completion word bits 31 to 11 are zero by the completion format"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]",
+         "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]",
+         "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]",
+         "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]",
+         "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]",
+         "apb_pwdata[31]"]
+reason = "registers are word addressed, and the only writable bit is CONTROL bit 0"
+
+# Crossings between apb_pclk and clk, and the two asynchronous resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request_reg", "u_regs.acknowledge_reg"]
+reason = "four-phase register handshake: each level crosses through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.access_word[*]_reg", "u_regs.access_clear_reg"]
+reason = "held in the APB domain while the request is up; the core reads them only once its synchronised request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.snapshot[*]_reg"]
+reason = "held in the core domain while the acknowledge is up; the APB side loads it only once its synchronised acknowledge is seen"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_regs.core_active_reg"]
+reason = "core reset level for the APB side, into a reset synchroniser on apb_pclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+reason = "APB reset, asserted at once and released through a reset synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["egress_reset_sync_n_reg"]
+reason = "plc_tvalid's own reset register, cleared by rst_n and loaded from egress_reset_n, which is still low when rst_n releases and rises cycles later on clk, so the release never changes it"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "core reset, asserted at once and released through a reset synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_bank0_1"]
+to = ["u_bank0.scan_in"]
+reason = "scan path from the APB flops of chain 1 into u_bank0; in func mode scan_en holds every scan enable low, so the bank's first scan flop never takes it"
