@@ -351,7 +351,8 @@ the estimated 14,000, mainly because the retire lists with their head
 successors take about 10,000 cells and the egress skid register about 1,700. Its
 planned size is corrected to 23,700.
 Placement adds buffers, taps and repair cells: 24,462 cells in the placed bank.
-With four banks the unit holds about 120,000 placed cells.
+With four banks the unit holds about 120,000 placed cells. Routed, the bank holds
+27,174 cells and the top 35,582 of its own, 144,262 in all (top-route-1).
 
 Floorplan
 ---------
@@ -416,5 +417,13 @@ to cross its M7 straps. The chip's M8 straps are taken as horizontal, VDD and VS
 alternating every 20 um, so each rail has a strap every 40 um (VDD at y = 20, 60,
 100 um and so on, VSS at y = 40, 80, 120 um), and every crossing with an M7 strap
 of the same rail is a feed point: about 195 a rail. Each SRAM is taken at 5 mW.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 68dc0a0. A later RTL change needs a reason from a
+report, a review or a failing test, named in its commit message. The first such
+change, ee8ec1e, takes ``rsp_tready`` from west-edge registers only (see Credit
+loop), on the top's global route report.
 
 .. include:: models.rst

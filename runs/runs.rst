@@ -130,6 +130,28 @@ routing. Figures that rest on the SRAMs' typical-only Liberty are estimates.
      - not run
      - not recorded
      - ``top_route.rst``
+   * - top-grt-3
+     - ``rru_top``
+     - ee8ec1e, ec96054
+     - global route with plain channels, repaired and routed again
+     - -128.4 (-175.8 before repair)
+     - -3,936
+     - -32.8
+     - 0
+     - not run
+     - 46,832 with banks and SRAMs, 54%
+     - ``top_route.rst``
+   * - top-route-1
+     - ``rru_top``
+     - ee8ec1e, e4a38f4
+     - detailed route, fill, GDS, whole sign-off (fails, ``signoff/pending``)
+     - -143.8 (sign-off), -181.7 (flat)
+     - -9,516 (sign-off)
+     - -23.4
+     - 0
+     - 0 router violations; sign-off drc and lvs pass
+     - 46,832 with banks and SRAMs, 54%
+     - ``top_route.rst``
 
 Function and loop records:
 

@@ -190,3 +190,108 @@ of the tree is early enough for the bank farthest from the root:
    ...
     82.97 1703.88 ^ merge_data[121]_reg/D (SDFHx1_ASAP7_75t_L)
    -128.44   slack (VIOLATED)
+
+top-route-1: detailed route, fill, GDS and the first whole sign-off
+-------------------------------------------------------------------
+
+The top-grt-3 database was routed at 8 threads in 50 minutes to 0 router
+violations (19,140 after the first iteration), filled, extracted and streamed
+with the bank's GDS. The slew fix swapped 787 drivers to SLVT. The top then ran
+through ``signoff run signoff/rru_top.toml`` whole, in ``func`` and ``shift``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Flow, extracted
+     - Sign-off
+     - Flat timing (both netlists)
+   * - setup at SS, func
+     - -143.8 ps
+     - -143.8 ps, 250 endpoints
+     - -181.7 ps, 355 endpoints
+   * - hold at FF, func
+     - -23.4 ps
+     - -23.4 ps, 139 endpoints
+     - -23.4 ps, 554 endpoints
+   * - hold at FF, shift
+     - not reported
+     - -23.4 ps
+     - -23.4 ps
+
+Flat timing is 38 ps worse on setup than sign-off with the bank's Liberty
+view, on the same return path from ``u_bank3``. The worst setup path starts at
+the bank's ``plc_valid``, which selects the bank's slot in the one-hot merge for
+about 560 AND-OR gates, so its buffer tree takes 390 ps before the 150 um run
+to the merge registers in the middle of the south band:
+
+.. code-block:: text
+
+    75.67  344.73 ^ u_bank3/clk (rru_bank)
+   394.25  738.98 ^ u_bank3/plc_valid (rru_bank)
+    71.68  810.66 ^ place12576/Y (BUFx3_ASAP7_75t_R)
+    83.49  894.15 ^ place12575/Y (BUFx5_ASAP7_75t_R)
+    75.10  969.25 ^ wire19005/Y (BUFx12f_ASAP7_75t_R)
+   159.31 1128.56 ^ place12574/Y (BUFx5_ASAP7_75t_SL)
+   ...
+  -183.90   slack (VIOLATED)
+
+The timing ECO on the routed database (``flow/lib/eco_timing.tcl``) took this
+to -25.4 ps of setup and +0.8 ps of hold in its own view, with 85 cells resized
+and 222 hold buffers. Its detailed route came down from 2,692 to 281 violations
+in two iterations and then stopped:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin plc_tdata\[212\]_reg/D does not have access point
+   [ERROR DRT-1231] Pin plc_tdata\[434\]_reg/SE does not have access point
+
+So the ECO is left out of the final stage (``make eco-timing-top`` runs it), and
+the figures above are without it. A second try on a copy of the final
+database, at 6 threads and with the wires of every net of a changed cell's
+neighbours destroyed as well (against DRT-1231), stopped earlier, in the
+setup repair's rebuffering:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place12568/Y'
+   and net 'net12568' at grid (241395, 31635): found route to 1 pins, expected 72
+
+That change is not committed. The first whole run also failed structure and
+crossings, because the top's configuration listed neither the constant and
+unread pins nor the crossings; both pass with the entries added since.
+
+What the run found, and the fix that each item needs in the next pass
+(``signoff/pending`` has a row for each):
+
+* Setup: the bank return into the merge. A repeater stage on every bank's
+  return route, as the plan allows, or the merge's select taken from a
+  register near each bank.
+* Hold: the routed ECO, with the pins that lose their access point freed too.
+* Slew: one tie cell for the whole die, 40.9 ns on the constant net.
+  Synthesis maps every constant to one tie cell, and the top's floorplan has no
+  ``repair_tie_fanout``.
+* Clock: port skew 198 ps against 55.6 ps and boundary skew up to 169 ps
+  (own check): ``u_bank0`` and ``u_bank1`` come early and ``u_bank3`` late
+  against the top's flops. The APB clock into the lockup latch in front of
+  ``u_bank0`` has a slew of 129 ps against 60 ps.
+* IR drop: 6.85% on each rail against the top's 2.0% share, worst at the
+  staging SRAM columns on the east edge (411, 115 um), far from the feed points
+  that the chip's M8 pitch sets. Our IR sum of both levels reads 7.66%.
+* Equivalence: the banks' scan inputs are rewired by stitching, and the
+  ``[[inserted]]`` entry takes ports only (``u_bank*/scan_in*`` is refused as
+  matching no port), so the pending row is a tool row and our scan shift
+  simulation, which passes, stands in.
+* RTL against netlist: synthesis widens ``u_retire.head`` into a 2 by 28
+  memory, merges un-reset copies of post data into ``bank_post_offset`` and
+  folds two bits of ``next_segment`` whose start value is unknown, so 59
+  registers and 136 macro inputs cannot be paired. A trial synthesis with
+  ``memory -nowiden`` and ``opt -keepdc`` brought every name back (6,085 flops
+  for 6,018); it has not been taken through the flow.
+
+Sign-off's drc, lvs, routing, grid, power, parasitics and gatesim pass on the
+top. Our own checks on the final data: the scan shift simulation passes
+through all eight chains of the top and the banks, the four-state reset
+simulation of both final netlists passes, the Vt check passes (SLVT 2.6% of the
+top, 0.7% of the unit), and the boundary check fails on skew (``u_bank1``
+-100 ps from drivers and -169 ps to capturers at SS, against 50).

@@ -8,11 +8,14 @@ as four hardened banks (`rru_bank`) under a top (`rru_top`) with 27 SRAM macros.
 
 ![rru_bank routed: bitmap loop red, contexts orange, segment table green, rotator blue, SRAMs dark grey](runs/rru_bank_final.png)
 
-**Status: the bank is signed off (`SIGNOFF PASS rru_bank`, bank-route-4, flow
-commit 948c953, RTL frozen at 68dc0a0). The top reached global route with no
-overflow (top-grt-2, flow ac482c7), but with -855 ps of setup before repair, so
-it has no detailed route, GDS or sign-off run yet.** The functional ECO is not
-started.
+**Status: the bank is signed off (`SIGNOFF PASS rru_bank`, bank-route-4, run
+again at e4a38f4 with the changed bench). The top is routed, streamed to GDS
+and through its first whole sign-off run (top-route-1, flow e4a38f4, RTL
+ee8ec1e): `SIGNOFF OPEN rru_top`, 24 checks passed, with setup, hold, slew,
+clock skew, IR drop and two equivalence items open, each listed in
+`signoff/pending`.** The functional ECO is not started.
+
+![rru_top routed: four banks in one row with plain channels, the monitor site in pink, the staging SRAMs at the east edge](runs/rru_top_final.png)
 
 ## Targets and results
 
@@ -22,25 +25,29 @@ started.
 | Core clock at SS with OCV, bank | 900 MHz (1.111 ns) | setup +14.0 ps on extracted parasitics (sign-off: +14.0 ps) | bank-route-4 |
 | Hold at FF, bank | no violation | +5.3 ps (sign-off: +5.3 ps) | bank-route-4 |
 | Bank routing | no violation | 0 router violations, sign-off drc and lvs pass | bank-route-4 |
-| Top sign-off | SIGNOFF PASS | not reached: global route with no overflow, setup -855.3 ps at SS and hold -273.9 ps at FF before repair | top-grt-2, ac482c7 |
-| Core clock at SS with OCV, top | 900 MHz | -31.5 ps after the clock tree and its repair (placement estimates) | top-grt-2 |
-| Response throughput | 1,000 beats per 1,000 cycles | `FIGURE rsp_beats_per_kcycle 1000` | bench run `workload`, bank sign-off at 948c953 |
+| Top sign-off | SIGNOFF PASS | not met: SIGNOFF OPEN, 24 checks passed; slack, electrical, clocks, ir, equiv and rtl open (`signoff/pending`, `runs/signoff_top_summary.txt`) | top-route-1 |
+| Core clock at SS with OCV, top | 900 MHz | setup -143.8 ps at sign-off, -181.7 ps in flat timing (return from `u_bank3` into the merge) | top-route-1 |
+| Hold at FF, top | no violation | -23.4 ps at sign-off and in flat timing (skid into placement register) | top-route-1 |
+| Top routing | no violation | 0 router violations; sign-off routing and lvs pass | top-route-1 |
+| Response throughput | 1,000 beats per 1,000 cycles | `FIGURE rsp_beats_per_kcycle 1000` | bench run `workload`, sign-off function checks at ec96054 |
 | Header to first placement | at most 14 cycles | `FIGURE header_latency_cycles 10` | bench run `latency`, same run |
 | Restructured loop cycle-identical to the original | every output, every cycle | identical over all twelve bench runs | `runs/loop_compare.rst` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels (sign-off's own check, in CI) | bank sign-off, CI |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7% and 95.0% at the bank | bank sign-off |
 | Bank size | 26,000 cells planned | 22,016 synthesized, 27,174 placed and routed; planned size corrected to 22,000 | bank-route-4 |
 | Top size, own cells | 14,000 cells planned | 23,709 synthesized; planned size corrected to 23,700 | top synthesis at 68dc0a0 |
-| SLVT share | at most 25% of cells | bank: 4 of 27,174 cells (the slew fix) | bank-route-4 |
-| Static IR drop | under 3% per rail (0.9% bank, 2.0% top) | bank 0.80% | bank sign-off; the top's share is not measured yet |
+| SLVT share | at most 25% of cells | bank: 4 of 27,174 cells; top 2.6%; whole unit 0.7% of 144,262 cells (own check) | bank-route-4, top-route-1 |
+| Static IR drop | under 3% per rail (0.9% bank, 2.0% top) | bank 0.80%; top 6.85%, 7.66% added (own IR sum) | bank sign-off, top-route-1 |
 
 Figures through the SRAMs rest on their typical-only Liberty and are estimates.
 
 ## RTL freeze
 
-The RTL is frozen at commit 68dc0a0 (the last RTL change, which keeps the reset
-tree's fan-out registers apart). From there on an RTL change needs a reason from
-a report, a review or a failing test, named in its commit message.
+The RTL was frozen at commit 68dc0a0. From there on an RTL change needs a reason
+from a report, a review or a failing test, named in its commit message. Since
+the freeze: ee8ec1e takes `rsp_tready` from west-edge registers only, because
+the top's global route (top-grt-2) timed the credit return from the east edge
+at -855 ps; a returning credit is now free two cycles after its beat leaves.
 
 ## What is closed and what is open
 
@@ -48,30 +55,50 @@ Closed: the specification and plan, the review table, both Murphi models, the RT
 of both levels with both loop versions, the testbench with its reference model,
 the constraints of both modes at both levels, the bank from RTL to signed-off
 GDS with its abstract (LEF and Liberty at SS, TT and FF, each in its own
-session), and these checks of our own, each with a self test: scan shift
+session), the top from RTL through scan, clock tree, routing and GDS with
+plain channels between the banks, a first whole sign-off run of each level in
+both modes, and these checks of our own, each with a self test: scan shift
 simulation, four-state reset simulation, flat timing across the hierarchy, bank
 boundary skew and insertion, Vt share and the IR drop of both levels added.
 
 Open:
-- The top's back end and its whole sign-off run. At global route the credit
-  return from `pop_reg` at the east edge to `rsp_tready` at the west edge, one
-  cycle across about 400 um, misses by 869 ps together with a clock leaf whose
-  input wire takes 460 ps on the routed estimate (`runs/top_route.rst`). It
-  needs the credit return retimed in the RTL and the east clock wires buffered
-  against the route's detour. The top's clock tree hangs each clock gate and bank
-  pin on a register-tree tap (`flow/rru_top/clock_balance.tcl`); the farthest
-  bank, `u_bank3`, still comes about 110 ps after the top's flops.
-- Flat timing, the boundary check and the IR sum need the top's final netlist,
-  SPEF and sign-off report, so they have not run on final data.
+- The top's sign-off (top-route-1, `runs/top_route.rst`), with a row in
+  `signoff/pending` for each failing item:
+  - setup -143.8 ps at SS: `u_bank3`'s valid selects about 560 merge gates and
+    its return crosses about 150 um to the merge registers, with the bank's
+    clock pin 87 ps late. It needs a repeater stage on every bank's return
+    route (an RTL change, as the plan allows) or the merge select taken from a
+    register near each bank;
+  - hold -23.4 ps at FF, and the setup above, were repaired by the routed
+    timing ECO (`make eco-timing-top`: -25.4 ps and +0.8 ps in its own view),
+    but its detailed route stopped with DRT-1231, so it is not in the flow;
+  - slew: one tie cell drives the constants of the whole die (40.9 ns);
+  - clock port skew 198 ps against 55.6 ps, and the boundary skew of our own
+    check up to 169 ps: `u_bank0` and `u_bank1` early, `u_bank3` late;
+  - equivalence: the banks' scan inputs, rewired by stitching, are not named
+    in `[[inserted]]`;
+  - RTL against netlist: synthesis widens `u_retire.head` into a memory, merges
+    un-reset copies of post data and folds two bits of `next_segment`, so 59
+    registers and 136 macro inputs cannot be paired. `memory -nowiden` and
+    `opt -keepdc` in the top's synthesis brought every name back in a trial.
+  - static IR drop 6.85% on each rail against the top's 2.0% share, at the
+    staging SRAM columns on the east edge.
+- Own checks on the final data (top-route-1): flat timing fails with the figures
+  above; the boundary check fails on skew (up to 169 ps against 50); the IR sum
+  fails (7.66% against 3%); the scan shift simulation passes through all eight
+  chains of the top and the banks; the four-state reset simulation of both final
+  netlists passes; the Vt check passes. Sign-off's drc, lvs and routing pass on
+  the top (its drc ran on 177 of the die's 882 windows).
 - Mutant survivors: the bank's post-stage valid without its reset cannot be seen
-  at the ports with this reset tree (the run `reset_core` now ends with a post
-  cut that reaches that state and still passes; `tb/plan.rst`), and three others
-  reach no output at all.
+  at the ports with this reset tree (`tb/plan.rst`), and three others reach no
+  output at all.
+- The bench's `reset_core` run fails on seeds 3 and 5 with a stimulus timing
+  fault of the bench itself ("post of tag 50 taken at cycle 11961, expected
+  11960"), with the old and the new credit check alike; seed 1, the default,
+  passes. The credit check's branch for a dropped late copy has not run, since
+  no late copy was dropped in any seed.
 - The retire unit sits in the north band, not at the north end of the east
   region as planned.
-- A repair stage on the routed database with incremental routing was tried and
-  taken out, because the incremental route reported over a million router
-  violations; only threshold-voltage swaps are made after routing.
 
 ## Use
 
@@ -80,6 +107,7 @@ Open:
 | `make ci` | the test command: function checks of both levels (lock, design, bench, coverage, mutants), the four-state check with its self test, the bank flow through placement with its checks, early sign-off of both levels, and the floorplan checks with their self test |
 | `make signoff` | every level from a clean checkout to GDS, both sign-offs and our own checks |
 | `make final-bank`, `make abstract-bank`, `make final-top` | each level to GDS; the bank's views from its final database |
+| `make eco-timing-top` | timing ECO on the top's routed database (not part of `final-top`: DRT-1231) |
 | `make scan-shift-bank`, `make scan-shift-top` | scan shift simulation of the final netlists |
 | `make four-state` | four-state reset simulation (`NETLISTS=` for gate level) |
 | `make flat-sta` | flat timing of both levels' final netlists and SPEF at SS and FF in both modes |
