@@ -48,6 +48,7 @@
       "rtl/rru_ingress.sv",
       "rtl/rru_dispatch.sv",
       "rtl/rru_post.sv",
+      "rtl/rru_return.sv",
       "rtl/rru_merge.sv",
       "rtl/rru_egress.sv",
       "rtl/rru_retire.sv",

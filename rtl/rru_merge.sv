@@ -1,4 +1,4 @@
-// One-hot merge of the four bank slots into the merge register
+// Merge of the four returned slots into the merge register
 module rru_merge
   import rru_pkg::*;
 (
@@ -6,7 +6,7 @@ module rru_merge
   input  logic                                  rst_n,
   input  logic                                  scan_en,
 
-  // bank output slots
+  // returned slots, zero unless valid
   input  logic [BANKS-1:0]                      slot_valid,
   input  logic [BANKS-1:0]                      slot_drop,
   input  logic [BANKS-1:0]                      slot_dup,
@@ -62,31 +62,25 @@ module rru_merge
 
   assign any_valid = |slot_valid;
 
-  // A bank holds its last slot when idle, so each slot is masked by its own valid.
+  // The return registers clear every slot that is not valid, so the merge is
+  // an OR of the four.
   always_comb begin
-    merged_drop = 1'b0;
-    merged_dup = 1'b0;
-    merged_stale = 1'b0;
-    merged_first = 1'b0;
-    merged_last = 1'b0;
-    merged_done = 1'b0;
-    merged_error = 1'b0;
+    merged_drop = |slot_drop;
+    merged_dup = |slot_dup;
+    merged_stale = |slot_stale;
+    merged_first = |slot_first;
+    merged_last = |slot_last;
+    merged_done = |slot_done;
+    merged_error = |slot_error;
     merged_tag = '0;
     merged_bytes = '0;
     merged_offset = '0;
     merged_data = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
-      merged_drop = merged_drop | (slot_valid[bank] & slot_drop[bank]);
-      merged_dup = merged_dup | (slot_valid[bank] & slot_dup[bank]);
-      merged_stale = merged_stale | (slot_valid[bank] & slot_stale[bank]);
-      merged_first = merged_first | (slot_valid[bank] & slot_first[bank]);
-      merged_last = merged_last | (slot_valid[bank] & slot_last[bank]);
-      merged_done = merged_done | (slot_valid[bank] & slot_done[bank]);
-      merged_error = merged_error | (slot_valid[bank] & slot_error[bank]);
-      merged_tag = merged_tag | ({TAG_BITS{slot_valid[bank]}} & slot_tag[bank]);
-      merged_bytes = merged_bytes | ({BYTE_COUNT_BITS{slot_valid[bank]}} & slot_bytes[bank]);
-      merged_offset = merged_offset | ({OFFSET_BITS{slot_valid[bank]}} & slot_offset[bank]);
-      merged_data = merged_data | ({DATA_BITS{slot_valid[bank]}} & slot_data[bank]);
+      merged_tag = merged_tag | slot_tag[bank];
+      merged_bytes = merged_bytes | slot_bytes[bank];
+      merged_offset = merged_offset | slot_offset[bank];
+      merged_data = merged_data | slot_data[bank];
     end
   end
 

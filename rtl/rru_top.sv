@@ -113,6 +113,20 @@ module rru_top
   logic [BANKS-1:0][OFFSET_BITS-1:0]     slot_offset;
   logic [BANKS-1:0][DATA_BITS-1:0]       slot_data;
 
+  // returned slots, cleared unless valid
+  logic [BANKS-1:0]                      return_valid;
+  logic [BANKS-1:0]                      return_drop;
+  logic [BANKS-1:0]                      return_dup;
+  logic [BANKS-1:0]                      return_stale;
+  logic [BANKS-1:0]                      return_first;
+  logic [BANKS-1:0]                      return_last;
+  logic [BANKS-1:0]                      return_done;
+  logic [BANKS-1:0]                      return_error;
+  logic [BANKS-1:0][TAG_BITS-1:0]        return_tag;
+  logic [BANKS-1:0][BYTE_COUNT_BITS-1:0] return_bytes;
+  logic [BANKS-1:0][OFFSET_BITS-1:0]     return_offset;
+  logic [BANKS-1:0][DATA_BITS-1:0]       return_data;
+
   // merge register
   logic                                  merge_valid;
   logic                                  merge_drop;
@@ -212,7 +226,7 @@ module rru_top
   );
 
   rru_dispatch u_dispatch (
-    .clk           (clk),
+    .clk             (clk),
     .rst_n         (ingress_reset_n),
     .scan_en       (scan_en),
     .beat_valid    (beat_valid),
@@ -423,23 +437,141 @@ module rru_top
     .scan_out     (scan_out)
   );
 
+  // return registers, one beside each bank's output pins
+
+  rru_return u_return0 (
+    .clk             (clk),
+    .rst_n           (bank_reset_n[0]),
+    .plc_valid       (slot_valid[0]),
+    .plc_drop        (slot_drop[0]),
+    .plc_dup         (slot_dup[0]),
+    .plc_stale       (slot_stale[0]),
+    .plc_first       (slot_first[0]),
+    .plc_last        (slot_last[0]),
+    .plc_done        (slot_done[0]),
+    .plc_error       (slot_error[0]),
+    .plc_tag         (slot_tag[0]),
+    .plc_bytes       (slot_bytes[0]),
+    .plc_offset      (slot_offset[0]),
+    .plc_data        (slot_data[0]),
+    .return_valid    (return_valid[0]),
+    .return_drop     (return_drop[0]),
+    .return_dup      (return_dup[0]),
+    .return_stale    (return_stale[0]),
+    .return_first    (return_first[0]),
+    .return_last     (return_last[0]),
+    .return_done     (return_done[0]),
+    .return_error    (return_error[0]),
+    .return_tag      (return_tag[0]),
+    .return_bytes    (return_bytes[0]),
+    .return_offset   (return_offset[0]),
+    .return_data     (return_data[0])
+  );
+
+  rru_return u_return1 (
+    .clk             (clk),
+    .rst_n           (bank_reset_n[1]),
+    .plc_valid       (slot_valid[1]),
+    .plc_drop        (slot_drop[1]),
+    .plc_dup         (slot_dup[1]),
+    .plc_stale       (slot_stale[1]),
+    .plc_first       (slot_first[1]),
+    .plc_last        (slot_last[1]),
+    .plc_done        (slot_done[1]),
+    .plc_error       (slot_error[1]),
+    .plc_tag         (slot_tag[1]),
+    .plc_bytes       (slot_bytes[1]),
+    .plc_offset      (slot_offset[1]),
+    .plc_data        (slot_data[1]),
+    .return_valid    (return_valid[1]),
+    .return_drop     (return_drop[1]),
+    .return_dup      (return_dup[1]),
+    .return_stale    (return_stale[1]),
+    .return_first    (return_first[1]),
+    .return_last     (return_last[1]),
+    .return_done     (return_done[1]),
+    .return_error    (return_error[1]),
+    .return_tag      (return_tag[1]),
+    .return_bytes    (return_bytes[1]),
+    .return_offset   (return_offset[1]),
+    .return_data     (return_data[1])
+  );
+
+  rru_return u_return2 (
+    .clk             (clk),
+    .rst_n           (bank_reset_n[2]),
+    .plc_valid       (slot_valid[2]),
+    .plc_drop        (slot_drop[2]),
+    .plc_dup         (slot_dup[2]),
+    .plc_stale       (slot_stale[2]),
+    .plc_first       (slot_first[2]),
+    .plc_last        (slot_last[2]),
+    .plc_done        (slot_done[2]),
+    .plc_error       (slot_error[2]),
+    .plc_tag         (slot_tag[2]),
+    .plc_bytes       (slot_bytes[2]),
+    .plc_offset      (slot_offset[2]),
+    .plc_data        (slot_data[2]),
+    .return_valid    (return_valid[2]),
+    .return_drop     (return_drop[2]),
+    .return_dup      (return_dup[2]),
+    .return_stale    (return_stale[2]),
+    .return_first    (return_first[2]),
+    .return_last     (return_last[2]),
+    .return_done     (return_done[2]),
+    .return_error    (return_error[2]),
+    .return_tag      (return_tag[2]),
+    .return_bytes    (return_bytes[2]),
+    .return_offset   (return_offset[2]),
+    .return_data     (return_data[2])
+  );
+
+  rru_return u_return3 (
+    .clk             (clk),
+    .rst_n           (bank_reset_n[3]),
+    .plc_valid       (slot_valid[3]),
+    .plc_drop        (slot_drop[3]),
+    .plc_dup         (slot_dup[3]),
+    .plc_stale       (slot_stale[3]),
+    .plc_first       (slot_first[3]),
+    .plc_last        (slot_last[3]),
+    .plc_done        (slot_done[3]),
+    .plc_error       (slot_error[3]),
+    .plc_tag         (slot_tag[3]),
+    .plc_bytes       (slot_bytes[3]),
+    .plc_offset      (slot_offset[3]),
+    .plc_data        (slot_data[3]),
+    .return_valid    (return_valid[3]),
+    .return_drop     (return_drop[3]),
+    .return_dup      (return_dup[3]),
+    .return_stale    (return_stale[3]),
+    .return_first    (return_first[3]),
+    .return_last     (return_last[3]),
+    .return_done     (return_done[3]),
+    .return_error    (return_error[3]),
+    .return_tag      (return_tag[3]),
+    .return_bytes    (return_bytes[3]),
+    .return_offset   (return_offset[3]),
+    .return_data     (return_data[3])
+  );
+
   // merge and key table
   rru_merge u_merge (
     .clk             (clk),
     .rst_n           (egress_reset_n),
     .scan_en         (scan_en),
-    .slot_valid      (slot_valid),
-    .slot_drop       (slot_drop),
-    .slot_dup        (slot_dup),
-    .slot_stale      (slot_stale),
-    .slot_first      (slot_first),
-    .slot_last       (slot_last),
-    .slot_done       (slot_done),
-    .slot_error      (slot_error),
-    .slot_tag        (slot_tag),
-    .slot_bytes      (slot_bytes),
-    .slot_offset     (slot_offset),
-    .slot_data       (slot_data),
+    .slot_valid      (return_valid),
+    .slot_drop       (return_drop),
+    .slot_dup        (return_dup),
+    .slot_stale      (return_stale),
+    .slot_first      (return_first),
+    .slot_last       (return_last),
+    .slot_done       (return_done),
+    .slot_error      (return_error),
+    .slot_tag        (return_tag),
+    .slot_bytes      (return_bytes),
+    .slot_offset     (return_offset),
+    .slot_data       (return_data),
     .key_read_enable (key_read_enable),
     .key_read_tag    (key_read_tag),
     .merge_valid     (merge_valid),
@@ -457,7 +589,7 @@ module rru_top
   );
 
   rru_sram_128x64 u_key_table (
-    .clk           (clk),
+    .clk             (clk),
     .read_enable   (key_read_enable),
     .read_address  (key_read_tag),
     .read_data     (key_read_word),

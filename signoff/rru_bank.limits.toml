@@ -24,3 +24,7 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0                  # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "die_area_um2"           # outline at 46% starting utilization: 75.17 x 129.60 um
+max = 9750

@@ -71,3 +71,7 @@ min = 1000
 [[goal]]
 figure = "bench_header_latency_cycles"  # response header to first placement beat
 max = 14
+
+[[goal]]
+figure = "die_area_um2"           # 2:1 outline around the bank row: 416.88 x 209.52 um
+max = 87400

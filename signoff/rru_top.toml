@@ -116,7 +116,7 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_bank*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and the chains stitched after placement"

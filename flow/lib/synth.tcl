@@ -44,10 +44,39 @@ yosys proc
 yosys flatten
 yosys setattr -set keep 1 a:keep w:* %i %ci1:+\$dff\[Q\] t:\$dff %i
 
-# Coarse and fine generic synthesis
-synth -top $design -flatten -noabc -run :fine
-synth -top $design -flatten -noabc -run fine:check
-opt -purge
+# Coarse and fine generic synthesis. A level that sets keep_register_names
+# runs the same passes without widening memories and without merging flops
+# whose start value is unknown, so that every RTL register keeps its name.
+if {[info exists keep_register_names] && $keep_register_names} {
+    yosys opt_expr -keepdc
+    yosys opt_clean
+    yosys check
+    yosys opt -nodffe -nosdff -keepdc
+    yosys fsm
+    yosys opt -keepdc
+    yosys wreduce -keepdc
+    yosys peepopt
+    yosys opt_clean
+    yosys alumacc
+    yosys share
+    yosys opt -keepdc
+    yosys memory -nomap -nowiden
+    yosys opt_clean
+    yosys opt -fast -full -keepdc
+    yosys memory_map
+    yosys opt -full -keepdc
+    yosys techmap
+    yosys opt -fast -keepdc
+    yosys hierarchy -check
+    yosys check
+    opt -purge -keepdc
+    set opt_args {-keepdc}
+} else {
+    synth -top $design -flatten -noabc -run :fine
+    synth -top $design -flatten -noabc -run fine:check
+    opt -purge
+    set opt_args {}
+}
 
 # Flops keep the register names
 splitnets
@@ -55,7 +84,7 @@ yosys rename -wire -suffix _reg {t:$_*DFF*}
 
 # Cell mapping
 dfflibmap -liberty $flop_lib {*}$dont_use_args
-opt
+opt {*}$opt_args
 setundef -zero
 set liberty_args {}
 foreach lib $cell_libs {
@@ -64,7 +93,13 @@ foreach lib $cell_libs {
 abc -D $clock_period {*}$liberty_args {*}$dont_use_args
 splitnets
 opt_clean -purge
-hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
+# A level that sets tie_per_load gets a tie cell for every constant input, so
+# that placement puts each beside its load and no constant crosses the die.
+if {[info exists tie_per_load] && $tie_per_load} {
+    hilomap -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
+} else {
+    hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
+}
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 
 # Netlist and cell report
