@@ -43,7 +43,7 @@ $(3)/1_synth.v: $$(call hashed,$(4) flow/lib/synth.tcl flow/$(2)/setup.tcl) $(HA
 	LEVEL=$(2) BUILD=$(3) RTL_FILES="$(4)" yosys -q -l $(3)/1_synth.log -c flow/lib/synth.tcl
 	@grep -m1 ' cells$$$$' $(3)/synth_stat.txt
 
-$(3)/2_floorplan.odb: $$(call hashed,$(3)/1_synth.v $(SESSION) flow/lib/floorplan.tcl flow/$(2)/setup.tcl flow/$(2)/floorplan.tcl constraints/$(2)_func.sdc $(5))
+$(3)/2_floorplan.odb: $$(call hashed,$(3)/1_synth.v $(SESSION) flow/lib/floorplan.tcl flow/$(2)/setup.tcl flow/$(2)/floorplan.tcl $(wildcard flow/$(2)/grid.tcl) constraints/$(2)_func.sdc $(5))
 	LEVEL=$(2) BUILD=$(3) BLOCK_VIEWS=$(BANK_BUILD) $(OPENROAD) -log $(3)/2_floorplan.log flow/lib/floorplan.tcl
 
 $(3)/3_place.odb: $$(call hashed,$(3)/2_floorplan.odb $(SESSION) flow/lib/place.tcl flow/lib/scan_swap.tcl constraints/$(2)_func.sdc $(5))

@@ -5,7 +5,6 @@ module rru_return
   import rru_pkg::*;
 (
   input  logic                          clk,
-  input  logic                          rst_n,
 
   // bank output slot
   input  logic                          plc_valid,
@@ -36,16 +35,10 @@ module rru_return
   output logic [DATA_BITS-1:0]          return_data
 );
 
+  // The bank's valid is low through reset, so the return clears without a
+  // reset of its own.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      return_valid <= 1'b0;
-    end else begin
-      return_valid <= plc_valid;
-    end
-  end
-
-  // The bank's valid is low through reset, so these clear without a reset.
-  always_ff @(posedge clk) begin
+    return_valid <= plc_valid;
     return_drop <= plc_valid & plc_drop;
     return_dup <= plc_valid & plc_dup;
     return_stale <= plc_valid & plc_stale;

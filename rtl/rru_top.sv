@@ -441,7 +441,6 @@ module rru_top
 
   rru_return u_return0 (
     .clk             (clk),
-    .rst_n           (bank_reset_n[0]),
     .plc_valid       (slot_valid[0]),
     .plc_drop        (slot_drop[0]),
     .plc_dup         (slot_dup[0]),
@@ -470,7 +469,6 @@ module rru_top
 
   rru_return u_return1 (
     .clk             (clk),
-    .rst_n           (bank_reset_n[1]),
     .plc_valid       (slot_valid[1]),
     .plc_drop        (slot_drop[1]),
     .plc_dup         (slot_dup[1]),
@@ -499,7 +497,6 @@ module rru_top
 
   rru_return u_return2 (
     .clk             (clk),
-    .rst_n           (bank_reset_n[2]),
     .plc_valid       (slot_valid[2]),
     .plc_drop        (slot_drop[2]),
     .plc_dup         (slot_dup[2]),
@@ -528,7 +525,6 @@ module rru_top
 
   rru_return u_return3 (
     .clk             (clk),
-    .rst_n           (bank_reset_n[3]),
     .plc_valid       (slot_valid[3]),
     .plc_drop        (slot_drop[3]),
     .plc_dup         (slot_dup[3]),
