@@ -41,14 +41,17 @@ moves as follows.
      - second half of the byte rotation
    * - 7
      - bank output
-     - return bus, one-hot merge, key table read address
+     - a few microns to the return register beside the bank, slot cleared unless valid
    * - 8
+     - return register
+     - return bus to the east region, OR of the four slots, key table read address
+   * - 9
      - merge
      - key table data arrives
-   * - 9
+   * - 10
      - staging entry, or bypass
      - staging read, strobe generation
-   * - 10
+   * - 11
      - placement output
      - ``plc_tvalid`` is high
 
@@ -156,8 +159,22 @@ Latency budget
 --------------
 
 The requirement allows 14 cycles from a response header to its first placement
-beat without contention. The pipeline above takes 10, which leaves four for
+beat without contention. The pipeline above takes 11, which leaves three for
 repeater stages if placement shows that a bus cannot cross the die in one cycle.
+
+The return register is such a stage, on every bank's route alike. In the first
+plan the bank's output register fed the merge directly, and the merge masked
+each slot with its bank's valid, because a bank holds its last slot when idle.
+Sign-off of the first routed top (top-route-1, runs/top_route.rst) timed that
+path at -143.8 ps at SS: each valid selected about 560 AND-OR gates in the
+middle of the south band, up to 350 um from the far bank, and the key table's
+read address and the merge's clock-gate enable were formed from the same four
+returns. Each bank's slot is now registered beside the bank with every field
+cleared unless valid, so the merge is a plain OR of four registered slots and
+sits in the east region with the key table and the staging write port. Every
+slot crosses the die from a register, and every bank's route has the same
+two register stages after the bank, so the merge still sees one slot per cycle
+(review row R9).
 A repeater stage added to the forward bus of one bank must be matched on every
 other bank's route, so that forward plus return stays equal and the merge sees
 at most one slot per cycle. The post path must then grow by the same number of
@@ -170,8 +187,8 @@ Credit loop
 The ingress holds one credit for each staging entry, 64 in all. A beat spends
 its credit when it is accepted and gets it back when the egress pops it or the
 merge sees it dropped. With the host ready, a beat holds its credit for at most
-12 cycles (10 from the ingress to the placement register and 2 on the way
-back), so at most 12 credits are out and
+13 cycles (11 from the ingress to the placement register and 2 on the way
+back), so at most 13 credits are out and
 ``rsp_tready`` never falls. When the host stalls, the 64 entries absorb every
 beat already in flight, because a beat is only accepted against a free entry.
 Surplus beats are discarded at the ingress and spend nothing.
@@ -187,7 +204,7 @@ first counted as free in the cycle it arrived, by an OR of the pop register
 into ``rsp_tready``; global route of the top showed that path from the east
 edge to the west pin at -855 ps against the pin's 500 ps output budget
 (top-grt-2, runs/top_route.rst). The credit is now free two cycles after its
-beat leaves, which the 64 entries absorb: with the host ready at most 12
+beat leaves, which the 64 entries absorb: with the host ready at most 13
 credits are out. The done beat reaches the retire unit a cycle
 after it is taken, and its completion is valid three cycles after, the
 specification's limit.
@@ -379,8 +396,10 @@ cell is placed between banks. Because M7 runs north-south, nothing east-west
 crosses a bank, and a wire between cells in two channels has to go round a bank
 through a band. With cells in the channels, the first global route of the top
 took clock nets between channels to four times their length. The north band (41 um) carries the forward and post buses and the post
-unit, the south band (36 um) the return slots, the merge, the counters and the
-APB block. The bands are taller than the planned 30 and 25 um because the bank
+unit, the south band (36 um) the return registers under their banks, the
+return bus, the counters and the APB block. The merge registers sit at the
+band's east end and in the east region, beside the key table and the staging
+write port that they feed. The bands are taller than the planned 30 and 25 um because the bank
 came out shorter than planned and the die keeps its 2:1 ratio. The east region
 holds the ten staging SRAMs in two columns of five, the key table, the egress and
 the retire unit. Responses enter on the west edge and placements leave on the
@@ -399,7 +418,8 @@ interface's far neighbour: 610 ps of input delay on ``plc_tready``, 450 ps on
 
 The bank's budgets follow from the top's floorplan. The dispatch and post
 dispatch registers in the north band drive ``rsp_*`` and ``post_*`` over up to
-300 um, and ``plc_*`` runs up to 350 um to the merge register. A repeated wire
+300 um, and ``plc_*`` runs a few microns to the return register under the
+bank, from which the return bus runs up to 350 um to the merge. A repeated wire
 costs about 1 ps per um at SS, so with the far register's clock-to-output and
 setup each side needs 400 to 450 ps. The bank gives the outside 600 ps on every
 input and output, which leaves about 480 ps for its own port logic. Every bank
