@@ -401,8 +401,14 @@ return bus, the counters and the APB block. The merge registers sit at the
 band's east end and in the east region, beside the key table and the staging
 write port that they feed. The bands are taller than the planned 30 and 25 um because the bank
 came out shorter than planned and the die keeps its 2:1 ratio. The east region
-holds the ten staging SRAMs in two columns of five, the key table, the egress and
-the retire unit. Responses enter on the west edge and placements leave on the
+holds the ten staging SRAMs in two columns of five, the key table and the
+egress. The retire unit sits in the north band, east of the post unit and under
+the completion pins. It takes a push from the post unit for every post header
+and sends a completion out on the north edge, while from the east region it
+only takes the registered done beat (a tag and an error bit), so the north band
+keeps its widest traffic short. The first plan put it at the north end of the
+east region, and placement of the first top put it in the north band, where the
+flow of its data leads. Responses enter on the west edge and placements leave on the
 east edge, posts and completions use the north edge, and APB, scan, ``clk`` and
 ``rst_n`` the south. The top routes signals and supplies on M2 to M7.
 

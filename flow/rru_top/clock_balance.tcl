@@ -76,6 +76,38 @@ foreach inst [$block getInsts] {
 set flop_arrival [mean $ungated]
 puts [format "clock balance: %d ungated flops at %.1f ps, bank insertion %.1f ps" [llength $ungated] $flop_arrival $bank_insertion]
 
+# Early trunk: a buffer chain from the clock port along the south band to the
+# east region and up its length, one buffer every 60 um. Its outputs are taps
+# that arrive well before the register tree's, which the bank clock pins need
+# (the bank's own insertion comes on top) and which the clock gates in the east
+# region lacked, so that every pin can be reached from a tap that is early and
+# near and then padded to its target.
+set spine_spacing 60.0
+set core [$block getCoreArea]
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set spine_y [expr {[[[$block findInst u_bank0] getBBox] yMin] - round(8.0 * $dbu)}]
+set spine_east [expr {[$core xMax] - round(12.0 * $dbu)}]
+set spine_points [list [list [$port_box xMin] [expr {[$core yMin] + round(2.0 * $dbu)}]]]
+for {set x [$port_box xMin]} {$x < $spine_east} {set x [expr {$x + round($spine_spacing * $dbu)}]} {
+    lappend spine_points [list $x $spine_y]
+}
+for {set y $spine_y} {$y < [$core yMax] - round(10.0 * $dbu)} {set y [expr {$y + round($spine_spacing * $dbu)}]} {
+    lappend spine_points [list $spine_east $y]
+}
+set input $root
+foreach point $spine_points index [lsearch -all $spine_points *] {
+    set buffer [odb::dbInst_create $block $tap_master clock_spine_$index]
+    [$buffer findITerm A] connect $input
+    set input [odb::dbNet_create $block clock_spine_${index}_net]
+    $input setSigType CLOCK
+    [$buffer findITerm Y] connect $input
+    $buffer setLocation {*}$point
+    $buffer setPlacementStatus PLACED
+}
+detailed_placement
+estimate_parasitics -placement
+puts "clock balance: early trunk of [llength $spine_points] buffers"
+
 # taps: the outputs of buffers on the register tree, each with its arrival and
 # place. The port's own net is left out, because the port's driver slows under
 # the load of the taps.
@@ -93,8 +125,9 @@ foreach inst [$block getInsts] {
 }
 
 # A clock pin is driven through a chain of buffers from its tap, one for every
-# 150 um or part of it, spaced evenly from the tap's driver to the pin. One a
-# 60 um put four to six buffers on the gates' paths, 60 to 130 ps too late.
+# 150 um or part of it, spaced evenly from the tap's driver to the pin, and
+# then through any padding buffers beside the pin. One buffer every 60 um put
+# four to six buffers on the gates' paths, 60 to 130 ps too late.
 proc driver_xy {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -104,25 +137,25 @@ proc driver_xy {net} {
     error "clock balance: no driver on [$net getName]"
 }
 
-proc build_chain {name tap_net pin_net x y} {
+proc build_chain {name tap_net pin_net x y {spacing 150.0} {pads 0}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     lassign [driver_xy $tap_net] driver_x driver_y
     set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
-    set count [expr {max(1, int(ceil($distance / 150.0)))}]
+    set count [expr {max(1, int(ceil($distance / $spacing)))}]
     set chain {}
     set input $tap_net
-    for {set index 0} {$index < $count} {incr index} {
+    for {set index 0} {$index < $count + $pads} {incr index} {
         set buffer [odb::dbInst_create $block $::tap_master clock_tap_${name}_$index]
         [$buffer findITerm A] connect $input
-        if {$index == $count - 1} {
+        if {$index == $count + $pads - 1} {
             set output $pin_net
         } else {
             set output [odb::dbNet_create $block clock_tap_${name}_net$index]
             $output setSigType CLOCK
         }
         [$buffer findITerm Y] connect $output
-        set fraction [expr {($index + 1.0) / ($count + 1.0)}]
+        set fraction [expr {min(1.0, ($index + 1.0) / ($count + 1.0))}]
         $buffer setLocation [expr {int($driver_x + ($x - $driver_x) * $fraction)}] [expr {int($driver_y + ($y - $driver_y) * $fraction)}]
         $buffer setPlacementStatus PLACED
         lappend chain $buffer
@@ -141,8 +174,9 @@ proc drop_chain {chain} {
     }
 }
 
-# Hangs a clock pin on its own chain and tries taps in order of the arrival
-# they are expected to give, with the delay per um learned from each try.
+# Hangs a clock pin on its own chain. Taps are tried in order of the arrival
+# they are expected to give, with the delay per um learned from each try, and
+# a pin that still comes early gets padding buffers beside it, one at a time.
 proc hang {iterm pin target} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -160,7 +194,7 @@ proc hang {iterm pin target} {
     set best_error 1e9
     set tried {}
     set chain {}
-    for {set attempt 0} {$attempt < 4} {incr attempt} {
+    for {set attempt 0} {$attempt < 6} {incr attempt} {
         set pick ""
         set pick_error 1e9
         foreach tap $::taps {
@@ -170,8 +204,10 @@ proc hang {iterm pin target} {
             }
             set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
             set expected [expr {$tap_arrival + 20.0 + $per_um * $distance}]
-            if {abs($expected - $target) < $pick_error} {
-                set pick_error [expr {abs($expected - $target)}]
+            # early taps can be padded, late ones cannot
+            set error [expr {$expected > $target ? 3.0 * ($expected - $target) : $target - $expected}]
+            if {$error < $pick_error} {
+                set pick_error $error
                 set pick [list $tap_net $tap_arrival $distance]
             }
         }
@@ -184,21 +220,40 @@ proc hang {iterm pin target} {
         set chain [build_chain $name $tap_net $pin_net $x $y]
         estimate_parasitics -placement
         set reached [arrival $pin]
-        if {abs($reached - $target) < $best_error} {
-            set best_error [expr {abs($reached - $target)}]
+        set error [expr {$reached > $target ? 3.0 * ($reached - $target) : $target - $reached}]
+        if {$error < $best_error} {
+            set best_error $error
             set best $tap_net
         }
         if {$distance > 1.0} {
             set per_um [expr {max(0.0, ($reached - $tap_arrival - 20.0) / $distance)}]
         }
-        if {$best_error < 10.0} {
+        if {abs($reached - $target) < 10.0} {
             break
         }
     }
     drop_chain $chain
     set chain [build_chain $name $best $pin_net $x $y]
     estimate_parasitics -placement
-    return [list "[$best getName] through [llength $chain]" [arrival $pin]]
+    set reached [arrival $pin]
+    set pads 0
+    while {$reached < $target - 8.0 && $pads < 12} {
+        incr pads
+        drop_chain $chain
+        set chain [build_chain $name $best $pin_net $x $y 150.0 $pads]
+        estimate_parasitics -placement
+        set before $reached
+        set reached [arrival $pin]
+        if {$reached > $target + 8.0} {
+            incr pads -1
+            drop_chain $chain
+            set chain [build_chain $name $best $pin_net $x $y 150.0 $pads]
+            estimate_parasitics -placement
+            set reached [arrival $pin]
+            break
+        }
+    }
+    return [list "[$best getName] through [llength $chain] ($pads padding)" $reached]
 }
 
 # clock gates: each keeps the depth of its own subtree
@@ -213,12 +268,69 @@ foreach inst [$block getInsts] {
     puts [format "clock balance: %s on %s, clock pin at %.1f ps for %.1f, flops at %.1f ps" $name $tap $reached $target [expr {$reached + $depth}]]
 }
 
-# bank clock pins
+# bank clock pins: each bank's flops go on the mean arrival of the top's flops
+# that drive and capture its ports, so that the boundary is balanced both ways
 foreach iterm $block_clock_pins {
-    set name [[$iterm getInst] getName]
-    set target [expr {$flop_arrival - $bank_insertion}]
+    set bank [$iterm getInst]
+    set name [$bank getName]
+    set inputs {}
+    set outputs {}
+    foreach bank_pin [$bank getITerms] {
+        set net [$bank_pin getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match scan_* [[$bank_pin getMTerm] getName]]} {
+            continue
+        }
+        if {[$bank_pin isOutputSignal]} {
+            lappend outputs $name/[[$bank_pin getMTerm] getName]
+        } else {
+            lappend inputs $name/[[$bank_pin getMTerm] getName]
+        }
+    }
+    set registers {}
+    foreach pin [concat [get_fanin -to [get_pins $inputs] -startpoints_only -flat] \
+        [get_fanout -from [get_pins $outputs] -endpoints_only -flat]] {
+        if {[catch {get_cells -of_objects $pin} cell] || [llength $cell] != 1} {
+            continue
+        }
+        if {[string match SDFH* [get_property $cell ref_name]]} {
+            dict set registers [get_full_name $cell] 1
+        }
+    }
+    set neighbours [lmap register [dict keys $registers] {arrival $register/CLK}]
+    set boundary [expr {[llength $neighbours] ? [mean $neighbours] : $flop_arrival}]
+    set target [expr {$boundary - $bank_insertion}]
     lassign [hang $iterm $name/clk $target] tap reached
-    puts [format "clock balance: %s on %s, clock pin at %.1f ps for %.1f, flops at %.1f ps" $name $tap $reached $target [expr {$reached + $bank_insertion}]]
+    puts [format "clock balance: %s on %s, clock pin at %.1f ps for %.1f, flops at %.1f ps against %d boundary flops at %.1f ps" \
+        $name $tap $reached $target [expr {$reached + $bank_insertion}] [llength $neighbours] $boundary]
+}
+
+# Lockup latches sit at the banks' scan inputs, far from the flops of their
+# clock, and a leaf net that reached one unbuffered gave 129 ps of slew at TT
+# (top-route-1). Each latch gets a chain of its own from its leaf's input, one
+# buffer every 60 um.
+foreach inst [$block getInsts] {
+    if {![string match scan_lockup_* [$inst getName]]} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set leaf_net [$clock_pin getNet]
+    set leaf ""
+    foreach iterm [$leaf_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set leaf [$iterm getInst]
+        }
+    }
+    if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
+        continue
+    }
+    set name [regsub -all {[^A-Za-z0-9]} [$inst getName] _]
+    lassign [$clock_pin getAvgXY] found x y
+    set pin_net [odb::dbNet_create $block clock_tap_${name}_pin]
+    $pin_net setSigType CLOCK
+    $clock_pin disconnect
+    $clock_pin connect $pin_net
+    set chain [build_chain $name [[$leaf findITerm A] getNet] $pin_net $x $y 60.0]
+    puts "clock balance: [$inst getName] on its own chain of [llength $chain] from [$leaf getName]"
 }
 
 # buffers of the builder's own gate tree, left without loads
