@@ -153,4 +153,6 @@ work. Bench runs are named as in the test plan (``+test=NAME``).
      - medium
      - The bank reads and writes the error-seen bit in the loop cycle itself, so no
        bypass is needed.
-     - pipeline model; bench sequences from the model record (to be added to run ``retire``)
+     - pipeline model; run ``retire`` (the model's two error sequences in every bank: a short
+       response with a syndrome one cycle ahead of a landing one, and a syndrome on one segment
+       with the other segment in the next cycle)

@@ -374,16 +374,25 @@ an old offset, but never corrupt another tag.
 Flow control and throughput
 ---------------------------
 
-``rsp_tready`` is high whenever the unit is out of reset and has a free credit.
-The unit holds one credit for each staging entry, 64 in all. Each accepted beat
-that is not surplus spends one. A credit comes back when its beat leaves on the
-placement port or is dropped, and is free again two cycles after its beat left:
-a beat that leaves in cycle ``p`` frees ``rsp_tready`` from cycle ``p + 2``, so
-with 63 beats waiting and one leaving in cycle ``p``, ``rsp_tready`` may be low
-in cycle ``p + 1``. With ``plc_tready`` held high the credits never
-run out, so one response beat is accepted every cycle (1,000 beats per 1,000
-cycles). When the host stalls, up to 64 beats wait in the unit, after which
-``rsp_tready`` falls.
+``rsp_tready`` is high whenever the unit is out of reset and has a free credit,
+and low otherwise. The unit holds one credit for each staging entry, 64 in all.
+Each accepted beat that is not surplus spends one in the cycle it is accepted.
+A credit comes back when its beat leaves on the placement port or is dropped.
+
+* A beat that leaves in cycle ``p`` frees its credit for ``rsp_tready`` from
+  cycle ``p + 2``. So with 63 beats waiting and one leaving in cycle ``p``,
+  ``rsp_tready`` is low in cycle ``p + 1``.
+* A dropped beat (every beat of a stale, duplicate or zero-length response that
+  is not surplus) accepted in cycle ``t`` frees its credit from cycle ``t + 10``.
+  The beat is dropped at the placement port in cycle ``t + 11``, the cycle in which
+  it would have been valid there (see Latency). ``DUP_COUNT`` and ``STALE_COUNT``
+  take their event from the drop of the response's first beat.
+
+With ``plc_tready`` held high, a beat accepted in cycle ``t`` leaves in ``t + 11``
+and holds its credit in cycles ``t`` to ``t + 12``, so at most 13 credits are out
+and one response beat is accepted every cycle (1,000 beats per 1,000 cycles).
+When the host stalls, up to 64 beats wait in the unit, after which ``rsp_tready``
+falls.
 
 ``post_ready`` is high whenever the core is out of reset. One post beat is
 accepted every cycle. ``plc_tvalid`` rises whenever a beat is waiting.
@@ -394,7 +403,7 @@ Latency
 
 Without contention (the host ready, the unit idle), the first placement beat of
 a response whose first beat is accepted in cycle ``t`` is valid in cycle
-``t + 10``, and its later beats follow one per cycle as they were accepted.
+``t + 11``, and its later beats follow one per cycle as they were accepted.
 A done beat taken in cycle ``d`` gives a completion valid no later than ``d + 3``
 when the completion port is free.
 

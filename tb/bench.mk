@@ -1,6 +1,7 @@
 # Testbench of rru_top under Verilator, run from the project root:
 #   make -f tb/bench.mk bench                 build, then every run
 #   make -f tb/bench.mk run RUN=loop SEED=3   one run; TRACE=1 adds the per-cycle trace
+#   make -f tb/bench.mk bench-selftest        the credit check on two bad RTL copies
 
 BUILD     := build/tb
 OBJ       := $(BUILD)/obj
@@ -11,10 +12,14 @@ RUN       := workload
 
 RUNS := workload latency loop drops framing stalls retire apb reset_core reset_apb reset_both random
 
-RTL := rtl/rru_pkg.sv \
-       $(sort $(wildcard rtl/lib/*.sv)) \
-       $(sort $(wildcard rtl/macros/*.sv)) \
-       $(filter-out rtl/rru_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# runs on other seeds, as run:seed
+SEED_RUNS := reset_core:3 reset_core:5
+
+RTL_DIR := rtl
+RTL := $(RTL_DIR)/rru_pkg.sv \
+       $(sort $(wildcard $(RTL_DIR)/lib/*.sv)) \
+       $(sort $(wildcard $(RTL_DIR)/macros/*.sv)) \
+       $(filter-out $(RTL_DIR)/rru_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 
 TB := tb/cells/ICGx1_ASAP7_75t_R.sv \
       tb/rru_model.sv \
@@ -25,19 +30,29 @@ VERILATOR_FLAGS := --binary --timing --top-module rru_tb --timescale 1ns/1ps \
                    -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
                    --build-jobs 4 -Mdir $(OBJ) -o Vrru_tb
 
-.PHONY: bench build run lint clean
+# An optimized build takes about 11 minutes. OPT=-O0 builds in about 30 s, and the runs
+# then take about three times as long.
+OPT :=
+ifneq ($(OPT),)
+VERILATOR_FLAGS += -CFLAGS $(OPT) -MAKEFLAGS "OPT_FAST=$(OPT) OPT_SLOW=$(OPT) OPT_GLOBAL=$(OPT)"
+endif
+
+.PHONY: bench build run lint clean bench-selftest
 
 bench: build
 	@failed=0; \
-	for run in $(RUNS); do \
+	for entry in $(RUNS) $(SEED_RUNS); do \
+	  run=$${entry%%:*}; \
+	  seed=$(SEED); log=$(BUILD)/$$run.log; \
+	  case $$entry in *:*) seed=$${entry#*:}; log=$(BUILD)/$$run.$$seed.log;; esac; \
 	  start=$$(date +%s.%N); \
-	  $(BIN) +test=$$run +seed=$(SEED) +period_ns=$(PERIOD_NS) > $(BUILD)/$$run.log 2>&1; \
+	  $(BIN) +test=$$run +seed=$$seed +period_ns=$(PERIOD_NS) > $$log 2>&1; \
 	  end=$$(date +%s.%N); \
-	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BUILD)/$$run.log | tail -1); \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
 	  [ -n "$$verdict" ] || verdict="BENCH FAIL no verdict"; \
-	  last=$$(grep -v '^- ' $(BUILD)/$$run.log | tail -1); \
+	  last=$$(grep -v '^- ' $$log | tail -1); \
 	  [ "$$last" = "BENCH PASS" ] || failed=1; \
-	  printf '%-11s %6.2f s  %s\n' $$run $$(echo "$$end - $$start" | bc) "$$verdict"; \
+	  printf '%-11s %4s %6.2f s  %s\n' $$run $$seed $$(echo "$$end - $$start" | bc) "$$verdict"; \
 	done; \
 	grep -h '^FIGURE' $(BUILD)/*.log; \
 	exit $$failed
@@ -50,6 +65,9 @@ $(BIN): $(RTL) $(TB) tb/bench.mk
 
 run: build
 	$(BIN) +test=$(RUN) +seed=$(SEED) $(if $(TRACE),+trace) +period_ns=$(PERIOD_NS) | tee $(BUILD)/$(RUN).log
+
+bench-selftest:
+	bash tb/bench_selftest.sh
 
 lint:
 	verilator --lint-only --timing --top-module rru_tb -Wall -Wno-fatal $(RTL) $(TB)

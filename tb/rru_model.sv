@@ -5,6 +5,7 @@ package rru_model_pkg;
   localparam int CLASSES = 8;
   localparam int MAX_SEGMENTS = 32;
   localparam int STAGING_ENTRIES = 64;
+  localparam int PLACEMENT_LATENCY = 11;
 
   // counter numbers, in register order
   localparam int DUP_COUNT = 0;
@@ -249,7 +250,8 @@ package rru_model_pkg;
         end
         else begin
           realtime drop_margin;
-          drop_margin = visibility + (expected_beats + 16) * clk_period;
+          // a drop counts at the placement port, where its first beat would have been placed
+          drop_margin = visibility + PLACEMENT_LATENCY * clk_period;
           if (message == "")
             message = judge(cycle, tag, psn);
           if (late_copy && verdict == ACCEPTED && !breach_open && message == "") begin

@@ -105,7 +105,7 @@ module rru_tb;
   localparam bit [11:0] FRAMING_ADDR = 12'h034;
   localparam bit [11:0] POST_ERROR_ADDR = 12'h038;
 
-  localparam int SPEC_LATENCY = 10;
+  localparam int DROP_CREDIT_CYCLES = 9;
   localparam int LATENCY_LIMIT = 14;
   localparam realtime RESET_MIN_NS = 40.0;
 
@@ -190,6 +190,8 @@ module rru_tb;
   longint  copy_cycle[$];
   longint  copy_low_cycle = -1;
   int      copy_low_credits = 0;
+  longint  copy_high_cycle = -1;
+  bit      copy_stall_seen = 0;
   int      credits_held = 0;
   int      credits_held_copy_dropped = 0;
   int      copies_placed = 0;
@@ -245,8 +247,11 @@ module rru_tb;
     end
     if (rst_n && outputs_up && !rsp_tready) begin
       tready_low_seen = 1;
+      copy_stall_seen |= model.breach_pending();
       check_credits_exhausted();
     end
+    if (rst_n && outputs_up && rsp_tready)
+      check_credit_free();
 
     // valid held with stable data until ready
     if (!reset_since_edge && rst_n) begin
@@ -335,25 +340,29 @@ module rru_tb;
         drop_cycle.push_back(copy_cycle[i]);
       drop_cycle.sort();
       copy_cycle.delete();
+      copy_high_cycle = -1;
     end
     if (model.breach_landings != copies_placed) begin
       copies_placed = model.breach_landings;
+      if (copy_high_cycle >= 0)
+        fail($sformatf("rsp_tready high in cycle %0d with every credit held, the late copy being placed",
+                       copy_high_cycle));
       copy_low_cycle = -1;
       copy_cycle.delete();
     end
 
     // credits for the next cycle
-    while (drop_cycle.size() != 0 && drop_cycle[0] + 16 <= cycle)
+    while (drop_cycle.size() != 0 && drop_cycle[0] + DROP_CREDIT_CYCLES <= cycle)
       void'(drop_cycle.pop_front());
-    while (copy_cycle.size() != 0 && copy_cycle[0] + 16 <= cycle)
+    while (copy_cycle.size() != 0 && copy_cycle[0] + DROP_CREDIT_CYCLES <= cycle)
       void'(copy_cycle.pop_front());
     credits_held = model.kept_in_unit + int'(plc_hs) + drop_cycle.size();
     credits_held_copy_dropped = credits_held - model.breach_beats + copy_cycle.size();
   end
 
-  // A beat taken at the last edge still holds its credit in this cycle, and a dropped beat
-  // holds one for 16 cycles after it was accepted. While a late copy is undecided, a low
-  // rsp_tready that only the copy's kept beats explain is judged once the copy is placed or dropped.
+  // A beat taken at the last edge still holds its credit in this cycle, and a beat dropped in
+  // cycle t holds one up to cycle t + 9. While a late copy is undecided, a rsp_tready that only
+  // one outcome explains is judged once the copy is placed or dropped.
   function automatic void check_credits_exhausted();
     if (credits_held < STAGING_ENTRIES)
       fail($sformatf("rsp_tready low with %0d of %0d credits held", credits_held, STAGING_ENTRIES));
@@ -361,6 +370,13 @@ module rru_tb;
       copy_low_cycle = cycle;
       copy_low_credits = credits_held_copy_dropped;
     end
+  endfunction
+
+  function automatic void check_credit_free();
+    if (credits_held >= STAGING_ENTRIES && credits_held_copy_dropped >= STAGING_ENTRIES)
+      fail($sformatf("rsp_tready high with %0d of %0d credits held", credits_held, STAGING_ENTRIES));
+    if (credits_held >= STAGING_ENTRIES && copy_high_cycle < 0)
+      copy_high_cycle = cycle;
   endfunction
 
   function automatic void check_latency(placement_t p);
@@ -371,9 +387,9 @@ module rru_tb;
       if (latency > latency_max)
         latency_max = latency;
     end
-    if (latency != SPEC_LATENCY)
+    if (latency != PLACEMENT_LATENCY)
       fail($sformatf("beat %0d of the response at cycle %0d placed after %0d cycles, expected %0d",
-                     p.beat, p.rsp_cycle, latency, SPEC_LATENCY));
+                     p.beat, p.rsp_cycle, latency, PLACEMENT_LATENCY));
   endfunction
 
   // Core drivers: inputs change on the falling edge, away from every sampling edge
@@ -692,6 +708,7 @@ module rru_tb;
     drop_cycle.delete();
     copy_cycle.delete();
     copy_low_cycle = -1;
+    copy_high_cycle = -1;
   endtask
 
   task automatic core_reset_release();
@@ -716,7 +733,7 @@ module rru_tb;
 
   // rst_n for its minimum length, asserted at a random point inside a clk cycle
   task automatic core_reset_pulse();
-    #(real'($urandom_range(900, 50)) / 1000.0 * clk_period);
+    #(reset_point(50, 900));
     core_reset_assert();
     #(reset_length());
     core_reset_release();
@@ -726,6 +743,47 @@ module rru_tb;
     realtime length;
     length = 32 * clk_period;
     return (length > RESET_MIN_NS) ? length : RESET_MIN_NS;
+  endfunction
+
+  // Phase within the clk cycle, from the rising edge. run_clk starts low, so clk rises at
+  // (period - high) + k * period and falls at high after each rise.
+  function automatic longint clk_phase_ps(longint at_ps);
+    longint period_ps;
+    period_ps = $rtoi(clk_period * 1000.0 + 0.5);
+    return (at_ps - (period_ps - clk_high_ps())) % period_ps;
+  endfunction
+
+  function automatic longint clk_high_ps();
+    return $rtoi(period_ns * 500.0 + 0.5);
+  endfunction
+
+  function automatic bit on_clk_edge(longint at_ps);
+    return clk_phase_ps(at_ps) == 0 || clk_phase_ps(at_ps) == clk_high_ps();
+  endfunction
+
+  // Delay to a random point of the clk cycle, low to high per mille of a period after its rising
+  // edge, in whole picoseconds. The point and the end of a core reset started there are moved off
+  // the clk edges. Under Verilator a process that resumes from a delay on the falling edge and
+  // then waits for a clk edge makes the negedge drivers skip that edge, so the inputs of the
+  // cycle are not driven.
+  function automatic realtime reset_point(int low_permille, int high_permille);
+    longint now_ps;
+    longint period_ps;
+    longint point_ps;
+    longint length_ps;
+    realtime now;
+    // an integer cast of $realtime itself gives whole ns under Verilator, so it is copied first
+    now = $realtime;
+    now_ps = $rtoi(now * 1000.0 + 0.5);
+    period_ps = $rtoi(clk_period * 1000.0 + 0.5);
+    point_ps = now_ps - clk_phase_ps(now_ps) +
+               $rtoi(real'($urandom_range(high_permille, low_permille)) * period_ps / 1000.0 + 0.5);
+    if (point_ps <= now_ps)
+      point_ps += period_ps;
+    length_ps = $rtoi(reset_length() * 1000.0 + 0.5);
+    while (on_clk_edge(point_ps) || on_clk_edge(point_ps + length_ps))
+      point_ps++;
+    return real'(point_ps - now_ps) / 1000.0;
   endfunction
 
   task automatic wait_core_up();
@@ -1227,6 +1285,65 @@ module rru_tb;
     traffic.running = 0;
     traffic.stopping = 0;
     check_credit_conservation();
+
+    $display("drops: late copy against a repost while the host stalls");
+    late_copy_stalled();
+  endtask
+
+  // Tag 120 completes and is posted again at the same base PSN, and a three-beat copy of its old
+  // response follows the repost behind 60 kept beats, with the marker tag 124 and 8 more beats
+  // behind it. The host stalls, so rsp_tready falls while the copy is undecided, and all 64
+  // credits are held only if the copy was kept. A design that drops the copy must have its
+  // credits back by cycle t + 10.
+  task automatic late_copy_stalled();
+    int        tag;
+    int        marker;
+    int        fillers[$];
+    rsp_item_t copy;
+
+    tag = 120;
+    marker = 124;
+    post(tag, 7, 1);
+    wait_posts();
+    respond(tag, 0, 192);
+    copy = make_response(tag, psn_of[tag], 192);
+    wait_closed(tag);
+
+    post(0, 0, 32);
+    post(1, 1, 32);
+    post(2, 2, 4);
+    post_end_cycle[tag] = -1;
+    post(marker, 7, 1);
+    post(tag, 7, 1, 0, -1, psn_of[tag]);
+    wait_post_end(tag);
+    wait_cycles(2);
+
+    expect_tready_high = 0;
+    plc_ready_pct = 0;
+    copy_stall_seen = 0;
+    for (int n = 0; n < 68; n++)
+      fillers.push_back(32 * (n / 32) + n % 32);
+    fillers.shuffle();
+    for (int i = 0; i < 60; i++)
+      respond(fillers[i] / 32, fillers[i] % 32, random_len(1));
+    respond_copy(copy, 0);
+    respond(marker, 0, random_len(1));
+    for (int i = 60; i < 68; i++)
+      respond(fillers[i] / 32, fillers[i] % 32, random_len(1));
+    wait_cycles(120);
+    if (!copy_stall_seen)
+      fail("rsp_tready did not fall while the late copy was undecided");
+    plc_ready_pct = 100;
+    wait_closed(marker);
+    if (model.breach_pending())
+      fail($sformatf("late copy of tag %0d still unresolved after the marker completed", tag));
+    if (model.breach_drops != 0)
+      $display("drops: late copy dropped");
+    else
+      $display("drops: late copy placed in the repost");
+    respond(tag, 0, random_len(3));
+    wait_idle();
+    expect_tready_high = 1;
   endtask
 
   task automatic run_framing();
@@ -1803,7 +1920,7 @@ module rru_tb;
         apb_check(0, 12'h010 + 12'(4 * $urandom_range(10)), 0, result);
         begin
           wait_cycles($urandom_range(20));
-          #(real'($urandom_range(900, 50)) / 1000.0 * clk_period);
+          #(reset_point(50, 900));
           apb_reset_assert();
           core_reset_assert();
           #(reset_length());
@@ -1835,7 +1952,7 @@ module rru_tb;
         begin
           @(posedge apb_psel);
           wait_cycles(k);
-          #(real'($urandom_range(900, 100)) / 1000.0 * clk_period);
+          #(reset_point(100, 900));
           core_reset_assert();
           #(reset_length());
           core_reset_release();
@@ -1857,10 +1974,9 @@ module rru_tb;
     s = cycle + 4;
     header_cycle[tag] = -1;
     post(tag, (bank + delay) % 8, segments, s);
-    do begin
+    while (cycle < s + delay)
       @(posedge clk);
-      #(real'($urandom_range(900, 50)) / 1000.0 * clk_period);
-    end while (cycle < s + delay);
+    #(reset_point(50, 900));
     if (header_cycle[tag] != s)
       fail($sformatf("stimulus: post of tag %0d taken at cycle %0d, expected %0d", tag, header_cycle[tag], s));
     core_reset_assert();
