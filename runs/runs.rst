@@ -152,6 +152,17 @@ routing. Figures that rest on the SRAMs' typical-only Liberty are estimates.
      - 0 router violations; sign-off drc and lvs pass
      - 46,832 with banks and SRAMs, 54%
      - ``top_route.rst``
+   * - top-grt-4
+     - ``rru_top``
+     - e4f648a, 0cb6f12
+     - global route (the repair after it had not finished)
+     - +7.6 after the tree; -857.4 at global route before repair
+     - -46,703 before repair
+     - +8.1 after the tree; -548.8 at FF before repair
+     - 0, after 21 minutes of extra iterations
+     - not run
+     - 47,999 with banks and SRAMs, 56%
+     - ``top_route.rst``
 
 Function and loop records:
 

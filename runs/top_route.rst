@@ -295,3 +295,75 @@ through all eight chains of the top and the banks, the four-state reset
 simulation of both final netlists passes, the Vt check passes (SLVT 2.6% of the
 top, 0.7% of the unit), and the boundary check fails on skew (``u_bank1``
 -100 ps from drivers and -169 ps to capturers at SS, against 50).
+
+
+top-grt-4: return registers, early clock trunk
+----------------------------------------------
+
+Reason and RTL: top-route-1's setup miss on the bank returns (above). Each
+bank's slot now passes a return register beside the bank that clears it unless
+valid (``rru_return``, commits ae927c2 and e4f648a), and the merge is an OR of
+the four returned slots. Synthesis of the top keeps every register name
+(``memory -nowiden``, ``opt -keepdc``) and gives each constant its own tie cell;
+the bank's netlist came out byte-identical. The top has 29,103 cells after
+synthesis (23,709 before), 766 of them tie cells.
+
+Floorplan. A fence (an exclusive region) under each bank for its return
+register and clearing gates stopped global placement:
+
+.. code-block:: text
+
+   [INFO GPL-0019] Utilization:                  -202.963 %
+   [ERROR GPL-0305] RePlAce diverged during gradient descent calculation ...
+
+The placer counted 635.9 um2 of fixed cells into each 527.7 um2 region, so the
+region's free area came out negative. The scan swap also recreates every flop,
+which drops it from its group. The fences were taken out, and the return
+registers are placed by timing-driven placement alone: those of ``u_bank1`` to
+``u_bank3`` sit under their banks (y 25 to 35 um), those of ``u_bank0`` spread
+east up to x = 188 um. The merge registers sit in the east region (x 344 to
+379 um). Placement: setup +7.4 ps at SS, 0 TNS.
+
+Clock tree. ``flow/rru_top/clock_balance.tcl`` now adds an early trunk (ten
+buffers from the clock port along the south band and up the east region),
+hangs each bank's clock pin for the mean arrival of the 1,308 top flops that
+drive and capture its ports less the bank's 249.8 ps of insertion, and pads an
+early tap with buffers beside the pin. Each lockup latch gets its own chain.
+
+.. code-block:: text
+
+   clock balance: 4671 ungated flops at 454.3 ps, bank insertion 249.8 ps
+   clock balance: u_egress.u_output_gate.u_icg on net14049 through 3 (0 padding), clock pin at 272.1 ps for 276.5, flops at 449.9 ps
+   clock balance: u_egress.u_skid_gate.u_icg on net14049 through 3 (0 padding), clock pin at 274.3 ps for 276.4, flops at 452.2 ps
+   clock balance: u_bank3 on net14049 through 2 (0 padding), clock pin at 241.3 ps for 238.9, flops at 491.2 ps against 1308 boundary flops at 488.8 ps
+   clock balance: u_bank2 on clock_spine_0_net through 3 (1 padding), clock pin at 221.3 ps for 226.1, flops at 471.2 ps against 1308 boundary flops at 475.9 ps
+   clock balance: u_bank1 on clock_spine_2_net through 1 (0 padding), clock pin at 233.4 ps for 226.0, flops at 483.2 ps against 1308 boundary flops at 475.8 ps
+   clock balance: u_bank0 on clock_spine_2_net through 1 (0 padding), clock pin at 247.2 ps for 227.4, flops at 497.0 ps against 1308 boundary flops at 477.3 ps
+   clock tree ss: setup WNS 7.6 ps TNS 0.0 ps, hold WNS 11.6 ps TNS 0.0 ps
+   clock tree ff: setup WNS 84.4 ps TNS 0.0 ps, hold WNS 8.1 ps TNS 0.0 ps
+
+The clock gates land within 7 ps of their targets (40 ps off in top-route-1),
+the banks within -5 to +20 ps of their boundary flops. ``u_bank0`` is 20 ps
+late: the tap search picks the tap whose estimate is closest and pads only a
+pin that comes early, and the early trunk's taps under ``u_bank0`` needed more
+padding than the estimate allowed for.
+
+Global route. The first route needed 21 minutes of extra iterations to clear
+its overflow and ended with none (26.5% of the resources). Before repair it
+timed far worse than top-grt-3:
+
+.. code-block:: text
+
+   global route, before repair ss: setup WNS -857.4 ps TNS -46703.0 ps, hold WNS -571.6 ps TNS -99032.0 ps
+   global route, before repair ff: setup WNS -367.9 ps TNS -3501.3 ps, hold WNS -548.8 ps TNS -279056.2 ps
+
+A hold miss of 572 ps at SS points at the clock, and the overflow at the
+return bus: each bank's 566 returned bits now run to the east region, so about
+2,260 wires cross the south band east of ``u_bank2`` where 1,130 did before,
+against about 2,300 horizontal tracks in the 36 um band. The repair was still
+running when this record was written, and its paths have not been read yet.
+The next change follows from the data flow: the OR of the four slots taken
+bank by bank along the band (each return register ORs its slot into the one
+coming from the west), so that only 566 wires cross any point, each with one
+gate per bank on its way. Not checked yet: the cause of the hold miss, the
+return bus's congestion map.

@@ -9,11 +9,14 @@ as four hardened banks (`rru_bank`) under a top (`rru_top`) with 27 SRAM macros.
 ![rru_bank routed: bitmap loop red, contexts orange, segment table green, rotator blue, SRAMs dark grey](runs/rru_bank_final.png)
 
 **Status: the bank is signed off (`SIGNOFF PASS rru_bank`, bank-route-4, run
-again at e4a38f4 with the changed bench). The top is routed, streamed to GDS
-and through its first whole sign-off run (top-route-1, flow e4a38f4, RTL
-ee8ec1e): `SIGNOFF OPEN rru_top`, 24 checks passed, with setup, hold, slew,
-clock skew, IR drop and two equivalence items open, each listed in
-`signoff/pending`.** The functional ECO is not started.
+again at e4a38f4 with the changed bench). The top's last whole sign-off is
+top-route-1 (flow e4a38f4, RTL ee8ec1e): `SIGNOFF OPEN rru_top`, 24 checks
+passed, with setup, hold, slew, clock skew, IR drop and the RTL item open, each
+listed in `signoff/pending`. Since then each bank returns through a register
+beside it (ae927c2), the top's synthesis keeps register names and ties each
+constant locally, and the clock balance is rebuilt (0cb6f12); that top
+(top-grt-4) has reached global route and is not routed or signed off yet.**
+The functional ECO is not started in the layout.
 
 ![rru_top routed: four banks in one row with plain channels, the monitor site in pink, the staging SRAMs at the east edge](runs/rru_top_final.png)
 
@@ -35,7 +38,7 @@ clock skew, IR drop and two equivalence items open, each listed in
 | Coverage | 90% of lines and branches | 100% and 100% at both levels (sign-off's own check, in CI) | bank sign-off, CI |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7% and 95.0% at the bank | bank sign-off |
 | Bank size | 26,000 cells planned | 22,016 synthesized, 27,174 placed and routed; planned size corrected to 22,000 | bank-route-4 |
-| Top size, own cells | 14,000 cells planned | 23,709 synthesized; planned size corrected to 23,700 | top synthesis at 68dc0a0 |
+| Top size, own cells | 14,000 cells planned | 29,103 synthesized with the return registers (2,264 flops and their clearing gates) and 766 tie cells; 23,709 before | top synthesis at e4f648a (68dc0a0 before) |
 | SLVT share | at most 25% of cells | bank: 4 of 27,174 cells; top 2.6%; whole unit 0.7% of 144,262 cells (own check) | bank-route-4, top-route-1 |
 | Static IR drop | under 3% per rail (0.9% bank, 2.0% top) | bank 0.80%; top 6.85%, 7.66% added (own IR sum) | bank sign-off, top-route-1 |
 
@@ -48,6 +51,9 @@ from a report, a review or a failing test, named in its commit message. Since
 the freeze: ee8ec1e takes `rsp_tready` from west-edge registers only, because
 the top's global route (top-grt-2) timed the credit return from the east edge
 at -855 ps; a returning credit is now free two cycles after its beat leaves.
+ae927c2 and e4f648a put a return register beside each bank, which clears the
+slot unless valid, because sign-off of top-route-1 timed the bank returns
+into the merge at -143.8 ps; the latency is now 11 cycles.
 
 ## What is closed and what is open
 
@@ -64,41 +70,52 @@ boundary skew and insertion, Vt share and the IR drop of both levels added.
 Open:
 - The top's sign-off (top-route-1, `runs/top_route.rst`), with a row in
   `signoff/pending` for each failing item:
-  - setup -143.8 ps at SS: `u_bank3`'s valid selects about 560 merge gates and
-    its return crosses about 150 um to the merge registers, with the bank's
-    clock pin 87 ps late. It needs a repeater stage on every bank's return
-    route (an RTL change, as the plan allows) or the merge select taken from a
-    register near each bank;
-  - hold -23.4 ps at FF, and the setup above, were repaired by the routed
-    timing ECO (`make eco-timing-top`: -25.4 ps and +0.8 ps in its own view),
-    but its detailed route stopped with DRT-1231, so it is not in the flow;
-  - slew: one tie cell drives the constants of the whole die (40.9 ns);
-  - clock port skew 198 ps against 55.6 ps, and the boundary skew of our own
-    check up to 169 ps: `u_bank0` and `u_bank1` early, `u_bank3` late;
-  - equivalence: the banks' scan inputs, rewired by stitching, are not named
-    in `[[inserted]]`;
-  - RTL against netlist: synthesis widens `u_retire.head` into a memory, merges
-    un-reset copies of post data and folds two bits of `next_segment`, so 59
-    registers and 136 macro inputs cannot be paired. `memory -nowiden` and
-    `opt -keepdc` in the top's synthesis brought every name back in a trial.
+  - setup -143.8 ps at SS on the bank returns into the merge. Each bank now
+    returns through a register beside it that clears the slot unless valid,
+    and the merge is an OR of the four (ae927c2); top-grt-4 placed at
+    +7.4 ps and built its tree at +7.6 ps, but its global route needed 21
+    minutes of extra iterations against overflow and then timed at -857.4 ps
+    setup and -571.6 ps hold at SS before repair, which has not been read yet.
+    About 2,260 returned bits cross the south band east of `u_bank2`; the
+    next step is the OR taken bank by bank along the band;
+  - hold -23.4 ps at FF, skid into placement register;
+  - the routed timing ECO (`make eco-timing-top`) stopped with DRT-1231 on
+    top-route-1 and is not in the final stage;
+  - slew: one tie cell drove the constants of the whole die (40.9 ns); since
+    ae927c2 every constant has its own tie cell (not yet routed);
+  - clock port skew 198 ps against 55.6 ps and lockup clock slew 129 ps
+    against 60 ps; the clock balance was rebuilt in 0cb6f12 (early trunk,
+    boundary targets, lockup chains), not yet through sign-off;
+  - RTL against netlist: 59 registers and 136 macro inputs could not be
+    paired; the top's synthesis now runs without memory widening and with
+    `opt -keepdc` (ae927c2), not yet through sign-off;
   - static IR drop 6.85% on each rail against the top's 2.0% share, at the
-    staging SRAM columns on the east edge.
-- Own checks on the final data (top-route-1): flat timing fails with the figures
-  above; the boundary check fails on skew (up to 169 ps against 50); the IR sum
-  fails (7.66% against 3%); the scan shift simulation passes through all eight
-  chains of the top and the banks; the four-state reset simulation of both final
-  netlists passes; the Vt check passes. Sign-off's drc, lvs and routing pass on
-  the top (its drc ran on 177 of the die's 882 windows).
+    staging SRAM columns on the east edge; the east region's grid is being
+    redesigned.
+- Equivalence of the banks' stitched scan inputs is no longer open: with the
+  banks' scan inputs held at 0 in functional mode (`[[inserted]] hold`),
+  `signoff run --only equiv` passed on top-route-1's data (6 of 6 items).
+- Own checks on the final data (top-route-1), each a row in `signoff/pending`
+  where it fails: flat timing fails with the figures above; the boundary check
+  fails on skew (up to 169 ps against 50); the IR sum fails (7.66% against
+  3%); the scan shift simulation passes through all eight chains of the top
+  and the banks; the four-state reset simulation of both final netlists
+  passes; the Vt check passes. Sign-off's drc, lvs and routing pass on the top
+  (its drc ran on 177 of the die's 882 windows).
+- The return registers have no fence: an exclusive region under each bank
+  stopped global placement (GPL-0305, the region's free area counted
+  negative), so `u_bank0`'s return registers spread east up to x = 188 um.
 - Mutant survivors: the bank's post-stage valid without its reset cannot be seen
   at the ports with this reset tree (`tb/plan.rst`), and three others reach no
   output at all.
-- The bench's `reset_core` run fails on seeds 3 and 5 with a stimulus timing
-  fault of the bench itself ("post of tag 50 taken at cycle 11961, expected
-  11960"), with the old and the new credit check alike; seed 1, the default,
-  passes. The credit check's branch for a dropped late copy has not run, since
-  no late copy was dropped in any seed.
-- The retire unit sits in the north band, not at the north end of the east
-  region as planned.
+- The bench's known weaknesses are listed in `tb/plan.rst`: the sign-off bench
+  runs `reset_core` on seed 1 only (seeds 3 and 5 run in
+  `make -f tb/bench.mk bench`), and the credit check's dropped-late-copy
+  branch runs only in its self test on a bad RTL copy.
+- The retire unit sits in the north band, which the plan now gives as its
+  place by its data flow (`doc/plan.rst`, Floorplan).
+- The functional ECO, the hand-off views and the release are not started in
+  the layout.
 
 ## Use
 
@@ -112,7 +129,8 @@ Open:
 | `make four-state` | four-state reset simulation (`NETLISTS=` for gate level) |
 | `make flat-sta` | flat timing of both levels' final netlists and SPEF at SS and FF in both modes |
 | `make check-boundary check-vt ir-sum` | boundary skew and insertion, Vt share, IR drop of both levels |
-| `make -f tb/bench.mk bench` | the testbench on the RTL |
+| `make -f tb/bench.mk bench` | the testbench on the RTL, with `reset_core` on seeds 3 and 5 as well |
+| `make -f tb/bench.mk bench-selftest` | the credit check's self test on two bad RTL copies |
 | `scripts/loop_compare.sh` | every bench run on both loop versions, compared at every output |
 | `make model` | the two Murphi models, outside CI (needs the Debian package `rumur`) |
 
