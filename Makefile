@@ -12,6 +12,7 @@ SIGNOFF ?= signoff
 -include flow/flow.mk
 -include flow/checks.mk
 -include flow/flat_sta.mk
+-include flow/eco.mk
 
 .PHONY: help ci signoff signoff-ci signoff-early lint
 
