@@ -16,7 +16,7 @@ listed in `signoff/pending`. Since then each bank returns through a register
 beside it (ae927c2), the top's synthesis keeps register names and ties each
 constant locally, and the clock balance is rebuilt (0cb6f12); that top
 (top-grt-4) has reached global route and is not routed or signed off yet.**
-The functional ECO is not started in the layout.
+The functional ECO's RTL patch is written; its layout is not started.
 
 ![rru_top routed: four banks in one row with plain channels, the monitor site in pink, the staging SRAMs at the east edge](runs/rru_top_final.png)
 
@@ -114,8 +114,15 @@ Open:
   branch runs only in its self test on a bad RTL copy.
 - The retire unit sits in the north band, which the plan now gives as its
   place by its data flow (`doc/plan.rst`, Floorplan).
-- The functional ECO, the hand-off views and the release are not started in
-  the layout.
+- The functional ECO: its RTL change is written as `eco/rtl.patch` (both loop
+  versions and the bank, three new flops per bank, no top change), which
+  `make eco-rtl` applies to a copy in `build/eco`; the two patched loop
+  versions compare identical on the twelve base bench runs. The ECO's own
+  bench runs and reference model rules, its layout scripts and sign-off
+  configurations, the hand-off views and the release are not written yet. A
+  resynthesis of the patched bank changes about 630 cells' mapping, far over
+  the 2% bar, so the layout ECO inserts the new logic into the routed
+  database.
 
 ## Use
 
