@@ -30,5 +30,27 @@ if {$routed} {
     estimate_parasitics -placement
 }
 set_clock_latency -source 0 [all_clocks]
+
+# clock edge at the bank pin
+# The bank's first clock buffer takes 33 ps longer on a 230 ps edge, which
+# top-route-1 delivered to u_bank3, than on an ideal one. The views take the
+# clock slew limit (60 ps) for the clock-to-output arcs and hold checks and a
+# sharp edge (20 ps) for the setup checks, and the top's tree must drive each
+# bank pin from a buffer beside it to stay within that.
+set_input_transition -min 20 [get_ports clk]
+set_input_transition -max 60 [get_ports clk]
+
 write_timing_model -library_name ${design}_$corners -cell_name $design $build/${design}_$corners.lib.new
+
+# input slew limit
+# The model's input pins come without a slew limit, so neither the top's repair
+# nor sign-off would see a net into the bank that is slower than the 320 ps
+# that the bank's first cells are characterized for.
+set file [open $build/${design}_$corners.lib.new]
+set text [read $file]
+close $file
+set text [string map {"direction : input;" "direction : input;\n      max_transition : 320;"} $text]
+set file [open $build/${design}_$corners.lib.new w]
+puts -nonewline $file $text
+close $file
 file rename -force $build/${design}_$corners.lib.new $build/${design}_$corners.lib

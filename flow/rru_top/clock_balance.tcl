@@ -125,9 +125,11 @@ foreach inst [$block getInsts] {
 }
 
 # A clock pin is driven through a chain of buffers from its tap, one for every
-# 150 um or part of it, spaced evenly from the tap's driver to the pin, and
-# then through any padding buffers beside the pin. One buffer every 60 um put
-# four to six buffers on the gates' paths, 60 to 130 ps too late.
+# 150 um or part of it, spaced evenly from the tap's driver to the pin with the
+# last one beside the pin, and then through any padding buffers there. With the
+# last buffer short of the pin, u_bank3's clock pin saw 230 ps of slew
+# (top-route-1). One buffer every 60 um put four to six buffers on the gates'
+# paths, 60 to 130 ps too late.
 proc driver_xy {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -155,7 +157,7 @@ proc build_chain {name tap_net pin_net x y {spacing 150.0} {pads 0}} {
             $output setSigType CLOCK
         }
         [$buffer findITerm Y] connect $output
-        set fraction [expr {min(1.0, ($index + 1.0) / ($count + 1.0))}]
+        set fraction [expr {min(1.0, ($index + 1.0) / $count)}]
         $buffer setLocation [expr {int($driver_x + ($x - $driver_x) * $fraction)}] [expr {int($driver_y + ($y - $driver_y) * $fraction)}]
         $buffer setPlacementStatus PLACED
         lappend chain $buffer
