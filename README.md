@@ -90,8 +90,11 @@ Open:
     paired; the top's synthesis now runs without memory widening and with
     `opt -keepdc` (ae927c2), not yet through sign-off;
   - static IR drop 6.85% on each rail against the top's 2.0% share, at the
-    staging SRAM columns on the east edge; the east region's grid is being
-    redesigned.
+    staging SRAM columns on the east edge. The east region's grid is rebuilt
+    for the SRAM load (81d2416, `runs/top_ir.rst`, drop map
+    `runs/rru_top_ir_map.png`): our own analysis of top-route-1's placement
+    gives 1.51% (VDD) and 1.68% (VSS) there, but three rails by the bank row
+    still read 3.3 to 4.5%, and no sign-off has run on it.
 - Equivalence of the banks' stitched scan inputs is no longer open: with the
   banks' scan inputs held at 0 in functional mode (`[[inserted]] hold`),
   `signoff run --only equiv` passed on top-route-1's data (6 of 6 items).
