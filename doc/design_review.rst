@@ -5,7 +5,8 @@ The plan was reviewed before design work by readers who had no part in it and
 worked concrete cases through it. Each row below is a fault they could show,
 with the fix taken and the test or run that covers it. Rows S1 to S4 come from a
 second review of the plan. Rows P1 onwards were found by the project during the
-work. Bench runs are named as in the test plan (``+test=NAME``).
+work. Rows C1 to C5 come from a review of the return register stage, which
+followed top-route-1. Bench runs are named as in the test plan (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -156,3 +157,47 @@ work. Bench runs are named as in the test plan (``+test=NAME``).
      - pipeline model; run ``retire`` (the model's two error sequences in every bank: a short
        response with a syndrome one cycle ahead of a landing one, and a syndrome on one segment
        with the other segment in the next cycle)
+   * - C1
+     - With the merge a plain OR in the east region, every bank's 566 returned bits
+       run to the east end of the die. A global route of the first such top
+       (top-grt-4) carried 1,697 wires under ``u_bank2``, about 99% of the south
+       band's usable horizontal tracks, against 1,303 before; 54 nets took detours
+       of over four times their length (a 98.7 um net routed as about 840 um), and
+       setup before repair was -857.4 ps at SS.
+     - high
+     - Open. The OR is to be taken bank by bank along the band, each return
+       register ORing its slot into the bus that comes from the west, so that only
+       566 wires cross any point, with latency 11 kept.
+     - not covered yet: global route of the next top, with a wire count across
+       the band
+   * - C2
+     - Nothing in the flow holds the return registers beside their banks or the
+       merge in the east region. In top-grt-4, ``u_bank0``'s return flops sit
+       between x = 53.9 and 279.8 um, while the bank ends at 96.3 um.
+     - medium
+     - Open. An exclusive region under each bank stopped global placement
+       (GPL-0305, the region's free area counted negative); the chained OR of C1
+       ties each return register to its bank by its wiring.
+     - not covered yet: a position check of the return and merge registers
+   * - C3
+     - The plan's size table and the README still gave 23,709 top cells and 5,338
+       flops. Synthesis of the return stage gives 29,103 cells and 8,375 flops.
+     - low
+     - The README gives the new figures; the plan's register inventory is to gain
+       the 2,264 return flops.
+     - top synthesis (``build/rru_top/synth_stat.txt``)
+   * - C4
+     - The 2,264 return flops have no clock gate and are clocked every cycle,
+       against the plan's rule for wide payload registers, about 2 mW on a top
+       that misses its IR-drop share.
+     - low
+     - Open. The payload fields can be gated with ``plc_valid | return_valid``,
+       which loads the cleared slot once after the last valid one.
+     - not covered yet
+   * - C5
+     - The Timing budgets section gives the return bus as 350 um. The key table's
+       read address is formed from the return registers over 420 to 530 um.
+     - low
+     - The section is to give the key table's address path; it fits with
+       +367 ps of setup on placement estimates.
+     - top placement timing
