@@ -360,10 +360,21 @@ timed far worse than top-grt-3:
 A hold miss of 572 ps at SS points at the clock, and the overflow at the
 return bus: each bank's 566 returned bits now run to the east region, so about
 2,260 wires cross the south band east of ``u_bank2`` where 1,130 did before,
-against about 2,300 horizontal tracks in the 36 um band. The repair was still
-running when this record was written, and its paths have not been read yet.
+against about 2,300 horizontal tracks in the 36 um band. The repair did not converge: repair_design sat at its first iteration for
+40 minutes and was stopped. The hold repair's first line names a scan input
+in the return registers, in the south band:
+
+.. code-block:: text
+
+   0 |       0 |       0 |            0 |    +0.0% | -572.322 | -290385.250 | return_data[1558]_reg/SI
+
+At the tree the same database held +8.1 ps at FF on placement estimates, so
+the global route's wires moved the clock arrivals in the band by hundreds of
+picoseconds, as the detours of the crowded band would (a review of this top
+found 54 nets routed over four times their length, one of 98.7 um as about
+840 um, and 1,697 wires under ``u_bank2``: review row C1).
 The next change follows from the data flow: the OR of the four slots taken
 bank by bank along the band (each return register ORs its slot into the one
 coming from the west), so that only 566 wires cross any point, each with one
-gate per bank on its way. Not checked yet: the cause of the hold miss, the
-return bus's congestion map.
+gate per bank on its way. Not checked yet: which clock nets took the detours,
+and the congestion map.
