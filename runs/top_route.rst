@@ -360,13 +360,19 @@ timed far worse than top-grt-3:
 A hold miss of 572 ps at SS points at the clock, and the overflow at the
 return bus: each bank's 566 returned bits now run to the east region, so about
 2,260 wires cross the south band east of ``u_bank2`` where 1,130 did before,
-against about 2,300 horizontal tracks in the 36 um band. The repair did not converge: repair_design sat at its first iteration for
-40 minutes and was stopped. The hold repair's first line names a scan input
-in the return registers, in the south band:
+against about 2,300 horizontal tracks in the 36 um band. The repair did not converge and was stopped in its hold step after 40
+minutes. Slew repair inserted 1,952 buffers (1,577 slew violations), and
+setup repair, with the scan enable free as in the flow, went from -475.2 to
+-461.0 ps with a scan input of ``u_bank3`` as its worst endpoint. Hold repair
+began at -572.3 ps on a scan input of the return registers, in the south band:
 
 .. code-block:: text
 
-   0 |       0 |       0 |            0 |    +0.0% | -572.322 | -290385.250 | return_data[1558]_reg/SI
+   [INFO RSZ-0034] Found 1577 slew violations.
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -475.208 |  -194955.8 |   -24400.0 |    383 | u_bank3/scan_in[7]
+    final |     140 |    1387 |       80 |      1 |    88 |    +0.0% | -461.020 |  -173111.7 |     -662.3 |     10 | u_bank3/scan_in[7]
+   [INFO RSZ-0046] Found 3152 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% | -572.322 | -290385.250 | return_data[1558]_reg/SI
 
 At the tree the same database held +8.1 ps at FF on placement estimates, so
 the global route's wires moved the clock arrivals in the band by hundreds of
