@@ -382,5 +382,21 @@ found 54 nets routed over four times their length, one of 98.7 um as about
 The next change follows from the data flow: the OR of the four slots taken
 bank by bank along the band (each return register ORs its slot into the one
 coming from the west), so that only 566 wires cross any point, each with one
-gate per bank on its way. Not checked yet: which clock nets took the detours,
-and the congestion map.
+gate per bank on its way. A second global route of the same tree database (allowing
+congestion, placement estimates of the tree otherwise unchanged) shows where
+the hold miss comes from: the capture clock of a return register passes a
+wire buffer that the tree's net repair put on a leaf's feed, and that net
+takes 559 ps in the band.
+
+.. code-block:: text
+
+   55.29  584.54 ^ clkbuf_5_13_0_clk/Y (BUFx12_ASAP7_75t_L)
+  558.65 1143.19 ^ wire14051/Y (BUFx12f_ASAP7_75t_SL)
+  181.36 1324.55 ^ clkbuf_leaf_108_clk/Y (BUFx8_ASAP7_75t_L)
+    3.55 1328.10 ^ return_data[1558]_reg/CLK (SDFHx1_ASAP7_75t_L)
+  -571.58   slack (VIOLATED)
+
+The clock port's net to the tree's root buffer also takes 173 to 195 ps
+(``wire14053``), since the builder put the root in the north band while the
+port is on the south edge. Not checked yet: the congestion map, and how many
+other clock nets in the band took detours.
