@@ -165,11 +165,11 @@ followed top-route-1. Bench runs are named as in the test plan (``+test=NAME``).
        of over four times their length (a 98.7 um net routed as about 840 um), and
        setup before repair was -857.4 ps at SS.
      - high
-     - Open. The OR is to be taken bank by bank along the band, each return
-       register ORing its slot into the bus that comes from the west, so that only
-       566 wires cross any point, with latency 11 kept.
-     - not covered yet: global route of the next top, with a wire count across
-       the band
+     - The merge takes the OR bank by bank from the west, and synthesis keeps each
+       partial OR, so that the bus past each bank carries one slot's width (566
+       wires). Latency stays 11.
+     - every bench run (cycle behaviour unchanged); not covered yet: global route
+       of the next top, with a wire count across the band
    * - C2
      - Nothing in the flow holds the return registers beside their banks or the
        merge in the east region. In top-grt-4, ``u_bank0``'s return flops sit

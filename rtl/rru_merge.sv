@@ -63,26 +63,27 @@ module rru_merge
   assign any_valid = |slot_valid;
 
   // The return registers clear every slot that is not valid, so the merge is
-  // an OR of the four.
-  always_comb begin
-    merged_drop = |slot_drop;
-    merged_dup = |slot_dup;
-    merged_stale = |slot_stale;
-    merged_first = |slot_first;
-    merged_last = |slot_last;
-    merged_done = |slot_done;
-    merged_error = |slot_error;
-    merged_tag = '0;
-    merged_bytes = '0;
-    merged_offset = '0;
-    merged_data = '0;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      merged_tag = merged_tag | slot_tag[bank];
-      merged_bytes = merged_bytes | slot_bytes[bank];
-      merged_offset = merged_offset | slot_offset[bank];
-      merged_data = merged_data | slot_data[bank];
-    end
+  // an OR of the four. It is taken bank by bank from the west, and each partial
+  // OR is kept through synthesis, so that the bus past each bank carries one
+  // slot's width: four buses side by side filled the south band (review row C1).
+  localparam int SLOT_BITS = 7 + TAG_BITS + BYTE_COUNT_BITS + OFFSET_BITS + DATA_BITS;
+
+  logic [BANKS-1:0][SLOT_BITS-1:0] slot_fields;
+  (* keep *) logic [BANKS-1:0][SLOT_BITS-1:0] partial_or;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_slot
+    assign slot_fields[bank] = {slot_drop[bank], slot_dup[bank], slot_stale[bank], slot_first[bank],
+                                slot_last[bank], slot_done[bank], slot_error[bank], slot_tag[bank],
+                                slot_bytes[bank], slot_offset[bank], slot_data[bank]};
   end
+
+  assign partial_or[0] = slot_fields[0];
+  for (genvar bank = 1; bank < BANKS; bank++) begin : g_partial_or
+    assign partial_or[bank] = partial_or[bank - 1] | slot_fields[bank];
+  end
+
+  assign {merged_drop, merged_dup, merged_stale, merged_first, merged_last, merged_done, merged_error,
+          merged_tag, merged_bytes, merged_offset, merged_data} = partial_or[BANKS-1];
 
   // key table read address
   assign key_read_enable = |(slot_valid & ~slot_drop);
