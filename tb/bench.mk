@@ -30,8 +30,8 @@ VERILATOR_FLAGS := --binary --timing --top-module rru_tb --timescale 1ns/1ps \
                    -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
                    --build-jobs 4 -Mdir $(OBJ) -o Vrru_tb
 
-# An optimized build takes about 11 minutes. OPT=-O0 builds in about 30 s, and the runs
-# then take about three times as long.
+# An optimized build takes 11 to 15 minutes. OPT=-O0 builds in about 30 s, and the runs
+# then take about five times as long.
 OPT :=
 ifneq ($(OPT),)
 VERILATOR_FLAGS += -CFLAGS $(OPT) -MAKEFLAGS "OPT_FAST=$(OPT) OPT_SLOW=$(OPT) OPT_GLOBAL=$(OPT)"
