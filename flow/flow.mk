@@ -156,13 +156,14 @@ $(TOP_BUILD)/5_2_route.odb: $(call hashed,$(TOP_BUILD)/5_1_grt.odb $(TOP_SETTING
 route-top-run:
 	$(call TOP_STAGE,5_2_route,detail_route)
 
-$(TOP_BUILD)/6_final.odb: $(call hashed,$(TOP_BUILD)/5_2_route.odb $(TOP_SETTINGS) flow/lib/report.tcl flow/lib/final.tcl flow/lib/eco_slew.tcl)
+# The final stage ends with the timing ECO on the routed wires, which rewrites
+# 6_final in place (runs/top_eco_timing.rst), at eight threads for its route.
+$(TOP_BUILD)/6_final.odb: $(call hashed,$(TOP_BUILD)/5_2_route.odb $(TOP_SETTINGS) flow/lib/report.tcl flow/lib/final.tcl flow/lib/eco_slew.tcl flow/lib/eco_timing.tcl $(TOP_CLOCK))
 	$(call TOP_STAGE,6_final,final)
 	$(call TOP_STAGE,6_eco_slew,eco_slew)
+	$(MAKE) --no-print-directory THREADS=8 TOP_BUILD=$(TOP_BUILD) eco-timing-top-run
 
-# Timing ECO on the top's routed wires, rewriting 6_final in place. It is not
-# part of the final stage yet: on top-route-1 its detailed route stopped with
-# DRT-1231 (pins without an access point) after its second iteration.
+# the timing ECO alone, on the final database as it stands
 .PHONY: eco-timing-top
 eco-timing-top:
 	$(MAKE) --no-print-directory THREADS=8 TOP_BUILD=$(TOP_BUILD) eco-timing-top-run

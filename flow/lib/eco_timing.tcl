@@ -2,8 +2,8 @@
 #
 # Setup and hold misses that remain after detailed routing are repaired on the
 # extracted wires. Only the cells that the repair adds or changes move, the
-# wires of their nets are rebuilt by an incremental global and detailed route,
-# and every other wire stays as routed.
+# wires of the nets it touches are rebuilt by an incremental global and
+# detailed route, and every other wire stays as routed.
 source flow/lib/session.tcl
 source flow/lib/report.tcl
 source flow/$level/clock.tcl
@@ -20,13 +20,31 @@ foreach corner $corners {
 }
 report_figures "routed, before the timing ECO"
 
-# cells as routed
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+# A VT twin has the same pins and obstructions as the cell it replaces, so its
+# wires stay.
+proc footprint {master} {
+    regsub {_ASAP7_75t_(L|R|SL)$} $master {}
+}
+
+proc terminals {net} {
+    set names [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    lsort [concat $names [lmap bterm [$net getBTerms] {$bterm getName}]]
 }
 
 remove_fillers
+
+# cells and connections as routed
+set placed {}
+foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set connected {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set connected [$net getName] [terminals $net]
+    }
+}
+
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 unset_dont_use {HB*xp67_ASAP7*}
 set_routing_layers -signal M2-$top_routing_layer -clock $clock_routing_layers
@@ -39,16 +57,23 @@ set eco_setup_margin 10
 set eco_hold_margin 10
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
 
-# Cells as routed are held while the new and changed ones are legalised.
+# Rebuffering and buffer removal build their trees from global routes, and on a
+# routed block the global router holds routes only for the nets that it has
+# rerouted itself. A driver with a load in its own gcell then stops the repair
+# with RSZ-0074, so both moves are left out.
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_buffer_removal
+repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
+report_figures "after the timing ECO's repair"
+
+# Cells as routed, VT swaps among them, are held while the new and resized ones
+# are legalised.
 set held {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"} {
-        lassign [dict get $before $name] master location orient
-        if {[[$inst getMaster] getName] eq $master} {
+    if {[dict exists $placed $name] && [$inst getPlacementStatus] eq "PLACED"} {
+        set master [lindex [dict get $placed $name] 0]
+        if {[footprint [[$inst getMaster] getName]] eq [footprint $master]} {
             $inst setPlacementStatus LOCKED
             lappend held $inst
         }
@@ -60,34 +85,100 @@ foreach inst $held {
 }
 check_placement -verbose
 
-# wires of every net with a new, resized or moved cell on it
-set touched {}
-set changed_cells 0
+# nets that are new or have other pins than as routed
+set rerouted {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $connected $name] || [dict get $connected $name] ne [terminals $net])} {
+        dict set rerouted $name $net
+    }
+}
+set reconnected [dict size $rerouted]
+
+# nets on a cell that is new, resized or moved
+set added 0
+set swapped 0
+set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-        continue
+    set master [[$inst getMaster] getName]
+    if {![dict exists $placed $name]} {
+        incr added
+    } else {
+        lassign [dict get $placed $name] old_master location orient
+        if {[footprint $master] eq [footprint $old_master] && [$inst getLocation] eq $location && [$inst getOrient] eq $orient} {
+            if {$master ne $old_master} {
+                incr swapped
+            }
+            continue
+        }
+        incr changed
     }
-    incr changed_cells
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
+            dict set rerouted [$net getName] $net
         }
     }
 }
-dict for {name net} $touched {
+set on_cells [expr {[dict size $rerouted] - $reconnected}]
+
+# The router leaves a wire cut where a worker's edge crosses a pin of the net,
+# and a cut end read back from the database counts as a pin connection. A later
+# route with a worker edge on the same gcell line then stops with DRT-1231 when
+# none of the pin's access points lies on its side. The wires of every net with
+# such a cut on one of its pins are rebuilt as well, if anything is rerouted.
+if {[dict size $rerouted]} {
+    set grid [$block getGCellGrid]
+    set grid_x {}
+    foreach x [$grid getGridX] {
+        dict set grid_x $x 1
+    }
+    set grid_y {}
+    foreach y [$grid getGridY] {
+        dict set grid_y $y 1
+    }
+    set decoder [odb::dbWireDecoder]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {[$net isSpecial] || $wire eq "NULL" || [dict exists $rerouted [$net getName]]} {
+            continue
+        }
+        set boxes [lmap pin [concat [$net getITerms] [$net getBTerms]] {$pin getBBox}]
+        $decoder begin $wire
+        for {set op [$decoder next]} {$op != $odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
+            if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} {
+                continue
+            }
+            lassign [$decoder getPoint] x y
+            if {![dict exists $grid_x $x] && ![dict exists $grid_y $y]} {
+                continue
+            }
+            foreach box $boxes {
+                if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                    dict set rerouted [$net getName] $net
+                }
+            }
+        }
+    }
+}
+set cut [expr {[dict size $rerouted] - $reconnected - $on_cells}]
+
+dict for {name net} $rerouted {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
-puts "eco timing: $changed_cells cells new or changed, [dict size $touched] nets rerouted"
+puts "eco timing: $added cells added, $changed resized or moved, $swapped VT swaps in place"
+puts "eco timing: [dict size $rerouted] nets rerouted, $reconnected with other pins, $on_cells on changed cells, $cut cut on a pin"
 global_route -end_incremental -congestion_report_file $build/6_eco_congestion.rpt
 
-set_routing_layers -signal M2-$top_routing_layer
-detailed_route -output_drc $build/6_eco_route_drc.rpt -verbose 1
-check_antennas
+if {[dict size $rerouted]} {
+    set_routing_layers -signal M2-$top_routing_layer
+    detailed_route -output_drc $build/6_eco_route_drc.rpt -verbose 1
+    check_antennas
+}
 
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

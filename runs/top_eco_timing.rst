@@ -1,0 +1,207 @@
+Timing ECO on the routed top: DRT-1231 and RSZ-0074
+=====================================================
+
+The timing ECO (``flow/lib/eco_timing.tcl``) repairs setup and hold on the
+extracted wires of the final database, legalises the cells it adds or changes,
+rebuilds the wires of the nets it touched with an incremental global and
+detailed route, and fills and extracts again. On top-route-1 it stopped in its
+detailed route with DRT-1231, and a second try stopped in the repair with
+RSZ-0074. Both causes are in the tools' handling of an already routed block,
+and both are now handled by the script. Every run below started from copies of
+top-route-1's final database after the slew fix (setup -143.8 ps at SS, hold
+-23.4 ps at FF), with the bank views of bank-route-4 and 8 threads.
+
+Note that ``flow/lib/session.tcl`` takes the thread count from ``THREADS`` and
+falls back to 4, whatever ``openroad -threads`` says. The make target sets
+``THREADS=8``, and the runs below did the same.
+
+DRT-1231: a cut left on a pin
+-----------------------------
+
+The first run's route came down from 2,692 to 281 violations and then stopped
+in its third iteration:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 2nd optimization iteration.
+       Completing 40% with 259 violations.
+   [ERROR DRT-1231] Pin plc_tdata\[212\]_reg/D does not have access point
+   [ERROR DRT-1231] Pin plc_tdata\[434\]_reg/SE does not have access point
+
+Neither net had been touched by the ECO. Their wires in the final DEF show
+what the pins have in common:
+
+.. code-block:: text
+
+   - _19221_ ( plc_tdata\[212\]_reg D ) ( _23829_ Y )
+     + ROUTED M2 ( 383517 100557 ) ( 384180 * 0 )
+       NEW M2 ( 384180 100557 ) ( 384201 * 0 )
+   - net13765 ( ... plc_tdata\[434\]_reg SE ... )
+       NEW M2 ( 400077 58365 ) ( 400140 * 0 )
+       NEW M2 ( 400140 58365 ) ( 400149 * 0 )
+       NEW M2 ( 400149 58365 ) VIA23
+
+The D and SE pins of ``SDFHx1`` have M2 shapes, and each wire is cut in two on
+its own pin, at x = 384.180 and 400.140 um. Both are gcell lines (gcell 674
+and 702 at 0.57 um). The router cuts every wire at the edges of its worker
+boxes and merges the pieces again afterwards, except where the cut point lies
+on a pin of the same net. In memory the cut end has the extension style, but
+written to the database it has an extension of 0, and read back it is a
+truncated end, which the router takes as a connection to the pin under it.
+
+In the ECO's third iteration the worker boxes are 7 gcells wide with an offset
+of -5, so their edges fall on every gcell column that is 2 modulo 7. Gcells
+674 and 702 are two of them, and the first two iterations (offsets 0 and -2)
+have no edge there. The worker west of such an edge sees the cut end on its
+border, adds the pin to its net and finds none of the pin's access points in
+its box, so it stops. The preferred access points that the original route
+stored for these pins are at x = 384.201 and 400.149 um, east of the cuts, and
+no M3 track crosses either pin west of its cut. The original route never read
+its own cuts back from the database, so it never met them.
+
+Pin access itself was not at fault. Both flops kept their master, place and
+orientation, and access points are computed per master, orientation and track
+offset, not per neighbourhood.
+
+The routed top has 138 nets with such a cut on one of their pins, and the bank
+at least 87. The script now finds them by walking each remaining wire and
+looking for a point on a gcell line inside the box of a pin of the same net,
+and rebuilds their wires too. The known workaround did this by hand for the
+nets named in the error, and the script does it for every net that can fail in
+the same way.
+
+RSZ-0074: rebuffering without global routes
+-------------------------------------------
+
+The second try had also destroyed the wires of the failing pins' nets and
+their neighbours before the repair. The unchanged script stops in the same
+place on this database, so those destroyed wires were not the cause:
+
+.. code-block:: text
+
+   [WARNING RSZ-0075] makeBufferedNet failed for driver u_reset.egress_reset_n_reg/QN
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place12568/Y'
+   and net 'net12568' at grid (241395, 31635): found route to 1 pins, expected 72
+
+On a routed block ``repair_timing`` takes its parasitics source as detailed
+routing, and rebuffering then builds each net's tree from the global router's
+routes. After ``global_route -start_incremental`` on a routed block the router
+holds no route for any net it has not rerouted itself, so the tree of every
+driver stops at its own gcell. Where no load shares that gcell the move is
+skipped with RSZ-0075 (25 times in the first run, which inserted no buffer in
+its setup repair), and where one does, as for ``place12568``, the repair stops
+with RSZ-0074. The first run, on the database before the slew fix, happened
+to try only drivers of the first kind.
+
+The setup repair now runs with ``-skip_buffering -skip_buffer_removal``.
+Buffer removal builds the same kind of tree to judge the slews after a removal.
+Nothing is lost against the first run, whose setup repair came only from
+sizing, VT swaps, pin swaps and one clone and reached the same -25.4 ps.
+
+Other changes
+-------------
+
+* The nets to reroute are chosen by connectivity, not only by cell. A net is
+  rebuilt when it is new or has other pins than as routed (hold buffers, pin
+  swaps, the loads moved to a clone), or when it is on a cell that is new,
+  moved or of another footprint. The old script missed pin swaps and the nets
+  a clone had taken loads from. A functional ECO changes the same things, so
+  it can take the same path.
+* A VT twin has the same pins and obstructions as the cell it replaces (the
+  LEFs differ only in the implant layer), so VT swaps stay locked in place and
+  keep their wires. Here that kept the wires on 48 cells.
+* When nothing changes, nothing is routed, and the fill and extraction are
+  simply redone.
+
+Results
+-------
+
+top-eco-1 and top-eco-2 ran the same script on fresh copies and wrote the same
+DEF and the same SPEF (the date aside). top-eco-2 shared the machine with other
+jobs, which explains its longer route. bank-eco-1 ran on a copy of the bank's
+final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top, before
+     - Top, after the repair (own view)
+     - Top, final (extracted)
+     - Bank, before
+     - Bank, final (extracted)
+   * - setup at SS, WNS / TNS (ps)
+     - -143.8 / -9,631.9
+     - -25.4 / -46.0
+     - -27.7 / -75.0
+     - +14.0 / 0
+     - +14.0 / 0
+   * - hold at FF, WNS / TNS (ps)
+     - -23.4 / -798.1
+     - -8.8 / -10.9
+     - -2.4 / -2.4
+     - +5.3 / 0
+     - +9.6 / 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cells added, resized, VT swaps
+     - Nets rerouted (other pins, changed cells, cut on a pin)
+     - Router violations by iteration
+     - Detailed route, whole run
+     - Peak memory
+   * - top-route-1's ECO, before the slew fix
+     - 223, 17, 68
+     - 726, by cell only
+     - 2,692, 281, then DRT-1231
+     - stopped after 23 min
+     - 24 GB
+   * - top-eco-1
+     - 280, 20, 48
+     - 750 (570, 43, 137)
+     - 4,014, 356, 213, 10, 0
+     - 22.9 min, 28.9 min
+     - 25 GB
+   * - top-eco-2
+     - 280, 20, 48
+     - 750 (570, 43, 137)
+     - 4,014, 356, 213, 10, 0
+     - 25.0 min, 30.5 min
+     - 24 GB
+   * - bank-eco-1
+     - 9, 0, 0
+     - 105 (18, 0, 87)
+     - 538, 62, 51, 1, 1, 0
+     - 10.3 min, 14.3 min
+     - 13 GB
+
+The cells added on the top are 279 hold buffers and one clone. The first two
+iterations of the route take 10 minutes each over the whole die, against a
+minute or less for each later one, so the route takes a little longer than the
+10 to 20 minutes hoped for. The antenna check found no violation on either
+level, and the legaliser moved no cell by more than 6.6 um on the top.
+
+What is left and what was not checked
+-------------------------------------
+
+* Hold at FF misses by 2.4 ps on ``u_bank3/post_psn[6]`` after extraction. The
+  hold repair ends with RSZ-0064 and eight endpoints inside its 10 ps margin,
+  most of them inputs of ``u_bank3``, whose clock arrives late. Two more rounds
+  changed nothing. A buffer at the driver makes the long wire into the bank
+  faster rather than slower, so the repair inserts none on ``post_psn[6]``. In
+  a trial on the ECO's result it did insert one on ``post_psn[4]``, which took
+  the slack from +3.8 to -0.3 ps. This needs a delay cell near the bank's pin,
+  or the bank's clock tap moved earlier.
+* Setup still misses by 27.7 ps at SS, from ``plc_tready`` into the enable of
+  the skid register's clock gate (``u_egress.u_skid_gate.u_icg``), and by
+  23.1 ps into ``done_valid_reg``. The repair ends there with RSZ-0062.
+* The case with nothing to repair was run on the bank's ECO result with both
+  margins set to 0 in a copy of the script outside the repository. It routed
+  nothing and finished in 1.5 minutes with the figures unchanged. With the
+  committed margins of 10 ps the bank does get hold buffers.
+* Sign-off was not run on any ECO result, and no GDS was streamed from it. The
+  router's own check and the antenna check are the only layout checks made.
+* ``make eco-timing-top`` was not run. The runs used the same command line as
+  its recipe.
