@@ -70,17 +70,23 @@ boundary skew and insertion, Vt share and the IR drop of both levels added.
 Open:
 - The top's sign-off (top-route-1, `runs/top_route.rst`), with a row in
   `signoff/pending` for each failing item:
-  - setup -143.8 ps at SS on the bank returns into the merge. Each bank now
+  - setup -143.8 ps at SS on the bank returns into the merge. The merge now
+    takes the OR bank by bank from the west (20730c5, review row C1), which
+    placed at -12.0 ps (one endpoint) and has not gone further yet. Each bank now
     returns through a register beside it that clears the slot unless valid,
     and the merge is an OR of the four (ae927c2); top-grt-4 placed at
     +7.4 ps and built its tree at +7.6 ps, but its global route needed 21
     minutes of extra iterations against overflow and then timed at -857.4 ps
     setup and -571.6 ps hold at SS before repair, which has not been read yet.
-    About 2,260 returned bits cross the south band east of `u_bank2`; the
-    next step is the OR taken bank by bank along the band;
+    About 2,260 returned bits crossed the south band east of `u_bank2`, and a
+    detoured clock net there cost 559 ps;
   - hold -23.4 ps at FF, skid into placement register;
-  - the routed timing ECO (`make eco-timing-top`) stopped with DRT-1231 on
-    top-route-1 and is not in the final stage;
+  - the routed timing ECO now finishes with 0 router violations at both
+    levels and ends the top's final stage (237c2f8, `runs/top_eco_timing.rst`):
+    on copies of top-route-1 it took setup from -143.8 to -27.7 ps at SS and
+    hold from -23.4 to -2.4 ps at FF (extracted, its own view); DRT-1231 came
+    from wires that the router had cut on a pin of their own net, RSZ-0074
+    from rebuffering without global routes;
   - slew: one tie cell drove the constants of the whole die (40.9 ns); since
     ae927c2 every constant has its own tie cell (not yet routed);
   - clock port skew 198 ps against 55.6 ps and lockup clock slew 129 ps
@@ -134,7 +140,7 @@ Open:
 | `make ci` | the test command: function checks of both levels (lock, design, bench, coverage, mutants), the four-state check with its self test, the bank flow through placement with its checks, early sign-off of both levels, and the floorplan checks with their self test |
 | `make signoff` | every level from a clean checkout to GDS, both sign-offs and our own checks |
 | `make final-bank`, `make abstract-bank`, `make final-top` | each level to GDS; the bank's views from its final database |
-| `make eco-timing-top` | timing ECO on the top's routed database (not part of `final-top`: DRT-1231) |
+| `make eco-timing-top` | the timing ECO alone on the top's final database (`final-top` ends with it) |
 | `make scan-shift-bank`, `make scan-shift-top` | scan shift simulation of the final netlists |
 | `make four-state` | four-state reset simulation (`NETLISTS=` for gate level) |
 | `make flat-sta` | flat timing of both levels' final netlists and SPEF at SS and FF in both modes |
