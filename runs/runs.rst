@@ -163,6 +163,17 @@ routing. Figures that rest on the SRAMs' typical-only Liberty are estimates.
      - not run
      - 47,999 with banks and SRAMs, 56%
      - ``top_route.rst``
+   * - top-place-5
+     - ``rru_top``
+     - 20730c5, 0cb6f12
+     - placement
+     - -12.0
+     - -12
+     - not run
+     - not run
+     - not run
+     - 47,198 with banks and SRAMs, 55%
+     - ``top_route.rst``
 
 Function and loop records:
 

@@ -400,3 +400,12 @@ The clock port's net to the tree's root buffer also takes 173 to 195 ps
 (``wire14053``), since the builder put the root in the north band while the
 port is on the south edge. Not checked yet: the congestion map, and how many
 other clock nets in the band took detours.
+
+top-place-5: the merge chained bank by bank
+-------------------------------------------
+
+The merge now ORs the four slots bank by bank from the west, each partial OR
+kept through synthesis (20730c5, review row C1): 31,434 cells after synthesis.
+Placement against the same bank views and floorplan gave setup -12.0 ps at SS,
+one endpoint (TNS -12.0 ps). The run was stopped there, at the end of the
+session; its tree, global route and wire count across the band have not run.
