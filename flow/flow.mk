@@ -31,6 +31,9 @@ $(HASHES)/%.list: FORCE
 SESSION := flow/lib/session.tcl
 BLOCK_VIEWS := $(BANK_BUILD)/rru_bank.lef $(foreach corner,ss tt ff,$(BANK_BUILD)/rru_bank_$(corner).lib)
 
+# a level's own placement script, where it has one
+place_script = $(firstword $(wildcard flow/$(1)/place.tcl) flow/lib/place.tcl)
+
 # $(1) short name, $(2) level, $(3) build folder, $(4) RTL files, $(5) views of hardened blocks
 define level_stages
 synth-$(1): $(3)/1_synth.v
@@ -46,8 +49,8 @@ $(3)/1_synth.v: $$(call hashed,$(4) flow/lib/synth.tcl flow/$(2)/setup.tcl) $(HA
 $(3)/2_floorplan.odb: $$(call hashed,$(3)/1_synth.v $(SESSION) flow/lib/floorplan.tcl flow/$(2)/setup.tcl flow/$(2)/floorplan.tcl $(wildcard flow/$(2)/grid.tcl) constraints/$(2)_func.sdc $(5))
 	LEVEL=$(2) BUILD=$(3) BLOCK_VIEWS=$(BANK_BUILD) $(OPENROAD) -log $(3)/2_floorplan.log flow/lib/floorplan.tcl
 
-$(3)/3_place.odb: $$(call hashed,$(3)/2_floorplan.odb $(SESSION) flow/lib/place.tcl flow/lib/scan_swap.tcl constraints/$(2)_func.sdc $(5))
-	LEVEL=$(2) BUILD=$(3) BLOCK_VIEWS=$(BANK_BUILD) $(OPENROAD) -log $(3)/3_place.log flow/lib/place.tcl
+$(3)/3_place.odb: $$(call hashed,$(3)/2_floorplan.odb $(SESSION) $(call place_script,$(2)) flow/lib/scan_swap.tcl constraints/$(2)_func.sdc $(5))
+	LEVEL=$(2) BUILD=$(3) BLOCK_VIEWS=$(BANK_BUILD) $(OPENROAD) -log $(3)/3_place.log $(call place_script,$(2))
 endef
 
 $(eval $(call level_stages,bank,rru_bank,$(BANK_BUILD),$(BANK_FILES),))

@@ -42,6 +42,13 @@ source $platform/openRoad/make_tracks.tcl
 set spare [expr {$core_height - $bank_height - 30 - 25}]
 set south_band [expr {25 + $spare / 2}]
 set bank_y [expr {$margin + $south_band}]
+
+# The halo's lower edge must lie 0.16 um above a row's rail. Nearer, pdngen
+# drops the rail's M2 to M5 vias under the bank (PDN-0195), and the south
+# band's top rail is then fed only from its ends. The bank is 480 rows tall, so
+# the upper edge then lies 0.16 um below a rail too.
+set row_phase [expr {fmod($bank_y - $halo - $margin, 0.27)}]
+set bank_y [expr {$bank_y + 0.16 - $row_phase}]
 puts [format "north band %.1f um, south band %.1f um" [expr {30 + $spare / 2}] $south_band]
 
 # banks u_bank0 to u_bank3 west to east, all R0; u_bank3 steps east by the monitor site
