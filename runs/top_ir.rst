@@ -218,3 +218,310 @@ Not checked:
   1.536 um and M5 pairs every 0.54 um over the SRAMs),
 - routing. M7 in the east region is now 70% taken by the grid, leaving about
   0.32 um between pairs, and global route was not run with the new grid.
+
+Top: static IR drop around the bank row
+=======================================
+
+After the east-region fix the top still missed 2.0% at three spots next to the
+banks. We analysed them the same way (psm on a copy of top-route-1 with the
+signal routes deleted and the grid rebuilt by ``pdngen``, the same powers and
+feed points), with the banks moved up by 0.07 um in the copy as the floorplan
+now places them.
+
+Causes
+------
+
+The south band's top rail (y = 35.37 um) is fixed by the bank shift alone. With
+0.16 um between the halo and the rail, ``pdngen`` keeps its M2 to M5 vias and
+the floorplan log has no PDN-0195. The drop there falls from 31.2 mV to
+10.0 mV with the present grid.
+
+In the north band the core M6 pairs lie 5.4 um apart, and the banks' halo
+removes the VSS strap of the lowest pair (168.85 to 169.14 um). The nearest VSS
+M6 strap above the bank row is then at 174.25 um, so the M5 straps carry the
+current of the ten rows below it over up to 4.8 um (8.5 mV on VSS). The rest is
+in the rails and the M2 to M5 vias, which a rail gets only where an M5 strap of
+its net crosses it, every 5.4 um. Rows above u_bank0 draw most, and both rails
+missed (VSS 24.3 mV, VDD 17.1 mV). A fourth spot, not listed before, is on
+VDD in the west strip beside u_bank0 (9.2, 165.5 um, 17.5 mV, 2.51%). There
+7.9 mV is in the M7 strap at x = 3.75 um, which carries the current 25 um up
+from its feed point.
+
+At the bank terminals the solver ties the middle of all 24 M6 pins of a rail
+to one node and draws the bank's 70 mA there. The M7 straps crossed the banks
+5.3 to 5.9 um from the middle of u_bank2 and u_bank3, and most of the drop was
+along the M6 pins between the strap and the middle. Even at the pin that lies
+under a VSS feed point, 20.8 of the 21.8 mV on VSS at u_bank2 was in M6.
+
+Fix
+---
+
+The grid in ``flow/rru_top/grid.tcl`` now has:
+
+- one more M7 pair over each bank, its VDD strap on the bank's middle and its
+  VSS strap 0.672 um east of it,
+- one more M6 pair in the north band, 0.328 um above the VDD strap of the
+  lowest core pair (VSS at 169.85 um, VDD at 170.23 um),
+- M5 pairs every 2.7 um over the whole core instead of every 5.4 um. East of
+  the bank row this is the pair that was already there for the egress rows.
+
+``pdngen`` drops without a warning a new VSS strap 0.128 um from the core VDD
+strap, and a new M7 strap 0.12 um from an existing one (an earlier candidate
+lost its VSS strap over u_bank0 that way). Of the gaps we tried, 0.328 um is the
+smallest that it keeps. A pair centred on the bank's middle
+(both straps 0.336 um from it) gave 12.2 mV on VDD and 9.6 mV on VSS at
+u_bank2, against 10.3 and 11.4 mV with the VDD strap on the middle.
+
+.. list-table:: Drop along the worst path at each spot (mV), by layer
+   :header-rows: 1
+
+   * - Spot, rail, grid
+     - M7
+     - V6
+     - M6
+     - V5
+     - M5
+     - V2 to V4
+     - M2
+     - V1
+     - M1
+     - Total
+   * - south top row, VDD, top-route-1
+     - 2.65
+     - 0.08
+     - 0.91
+     - 0.02
+     - 0.07
+     - 0.29
+     - 6.46
+     - 10.25
+     - 10.49
+     - 31.23
+   * - south top row, VDD, banks up 0.07 um
+     - 1.20
+     - 0.02
+     - 0.05
+     - 0.02
+     - 5.42
+     - 0.66
+     - 1.18
+     - 0.97
+     - 0.53
+     - 10.04
+   * - south top row, VDD, new grid
+     - 0.90
+     - 0.02
+     - 0.01
+     - 0.03
+     - 0.87
+     - 0.38
+     - 0.70
+     - 1.89
+     - 1.41
+     - 6.19
+   * - north rows, VSS, banks up 0.07 um
+     - 2.84
+     - 0.09
+     - 0.26
+     - 0.10
+     - 8.46
+     - 5.06
+     - 2.06
+     - 2.92
+     - 2.52
+     - 24.32
+   * - north rows, VSS, new grid
+     - 1.82
+     - 0.01
+     - 0.05
+     - 0.00
+     - 2.52
+     - 2.61
+     - 1.20
+     - 0.41
+     - 0.93
+     - 9.55
+   * - north rows, VDD, banks up 0.07 um
+     - 0.00
+     - 0.07
+     - 0.34
+     - 0.09
+     - 7.10
+     - 3.36
+     - 1.12
+     - 1.44
+     - 3.58
+     - 17.09
+   * - north rows, VDD, new grid
+     - 0.92
+     - 0.01
+     - 0.12
+     - 0.00
+     - 2.32
+     - 2.15
+     - 1.98
+     - 0.15
+     - 1.02
+     - 8.68
+   * - west strip, VDD, banks up 0.07 um
+     - 7.89
+     - 0.15
+     - 1.38
+     - 0.28
+     - 1.30
+     - 3.88
+     - 0.32
+     - 1.30
+     - 1.04
+     - 17.54
+   * - west strip, VDD, new grid
+     - 0.00
+     - 0.09
+     - 0.14
+     - 0.09
+     - 7.27
+     - 2.37
+     - 0.39
+     - 0.28
+     - 0.54
+     - 11.18
+   * - u_bank2 terminal, VDD, banks up 0.07 um
+     - 5.30
+     - 0.63
+     - 17.24
+     -
+     -
+     -
+     -
+     -
+     -
+     - 23.17
+   * - u_bank2 terminal, VDD, new grid
+     - 8.53
+     - 1.71
+     - 0.00
+     -
+     -
+     -
+     -
+     -
+     -
+     - 10.25
+   * - u_bank2 terminal, VSS, banks up 0.07 um
+     - 0.00
+     - 0.94
+     - 20.81
+     -
+     -
+     -
+     -
+     -
+     -
+     - 21.76
+   * - u_bank2 terminal, VSS, new grid
+     - 0.00
+     - 2.72
+     - 8.64
+     -
+     -
+     -
+     -
+     -
+     -
+     - 11.36
+
+A bank terminal is split at the strap nearest the bank's middle, at the pin
+nearest a feed point. The north rows were the same in top-route-1 (VSS 24.31,
+VDD 17.06 mV).
+
+.. list-table:: Bank terminals (mV, VDD and VSS)
+   :header-rows: 1
+
+   * - Bank
+     - Banks up 0.07 um
+     - New grid
+   * - u_bank0
+     - 17.2, 17.1
+     - 8.9, 9.7
+   * - u_bank1
+     - 20.4, 17.0
+     - 9.7, 10.9
+   * - u_bank2
+     - 23.2, 21.8
+     - 10.3, 11.4
+   * - u_bank3
+     - 23.0, 21.7
+     - 10.2, 11.3
+
+.. list-table:: Candidates, worst drop of the whole top (VDD, VSS)
+   :header-rows: 1
+
+   * - Grid, banks up 0.07 um
+     - Drop (mV)
+     - Drop (%)
+   * - present grid
+     - 23.2, 24.3
+     - 3.31, 3.47
+   * - M7 pair on each bank's middle, M6 pair in the north band
+     - 17.2, 23.2
+     - 2.46, 3.31
+   * - as above, M5 pairs every 2.7 um, new M6 VSS strap dropped by pdngen
+     - 11.2, 13.7
+     - 1.60, 1.95
+   * - as above, with the M6 VSS strap, committed
+     - 11.2, 11.8
+     - 1.60, 1.68
+
+Without the denser M5 the north band stays at 23.2 mV on VSS and the west strip
+at 17.2 mV on VDD. With it the path to the west strip's rows runs mostly in
+M5 (7.3 mV), and the M7 term there disappears. With the committed grid the worst VDD node of the top is the
+west strip (8.1, 165.5 um, 11.2 mV) and the worst VSS node is still the east
+region's (11.8 mV). Every spot of the bank row is at most 11.4 mV (1.62%).
+
+The maps in ``rru_top_ir_map.png`` now show the committed grid on the right
+(same scale, top-route-1 on the left).
+
+Cost in routing tracks
+----------------------
+
+A track is counted as taken when a minimum-width wire on it would come within
+0.072 um of a supply shape.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Before
+     - After
+   * - M7 over u_bank0, u_bank1, u_bank2, u_bank3 (of 1,175)
+     - 151, 151, 144, 142
+     - 172, 173, 166, 164
+   * - M5 across the bank row at y = 185 um (of 7,284)
+     - 618 (8.5%)
+     - 1,258 (17.3%)
+   * - M6 in the north band at x = 60 um (of 623)
+     - 100
+     - 113
+
+Each bank loses 21 or 22 more M7 tracks (1.8%).
+
+Floorplan
+---------
+
+The floorplan stage was run with the new grid in a folder of its own, from the
+present netlist. ``pdngen`` gives 24 PDN-0110 (x = 186.4 um on VSS, as before)
+and no PDN-0195. ``check_power_grid`` finds every VDD and VSS shape connected,
+and no VDD shape overlaps a VSS shape. The straps over the banks and in the
+north band are the ones analysed above. Our feed points for the new grid are
+338 on VDD and 335 on VSS (318 and 315 before), so ``signoff/rru_top_feed.toml``
+has to be written again from the new floorplan before the next sign-off.
+
+Not checked
+-----------
+
+- the sign-off's own IR figure,
+- DRC of the new straps and vias,
+- global route with the new grid. M5 in the bands is now 17% taken.
+- the solver's model of a bank. It draws the whole bank current at the pins'
+  middle, which is what drives the M7 pair over the middle. With the bank's
+  own 0.80% the bank row is at 2.4% on the worse rail.

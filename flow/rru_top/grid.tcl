@@ -7,7 +7,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# M5 pairs every 2.7 um. The rows beside the banks' halo draw their current
+# through the rails, and a rail is fed only where an M5 strap of its net crosses it.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
 
@@ -28,10 +30,22 @@ foreach shift {1.536 3.072 4.608 6.144 7.68 9.216} {
         -number_of_straps $count -snap_to_grid
 }
 
-# M5 pairs at half the pitch, for the egress rows
-set east_m5 [expr {floor(($bank_row_end - 0.3) / 5.4) * 5.4 + 0.3 + 2.7}]
-set count [expr {int(($core_x1 - $core_x0 - $east_m5 - 0.252) / 5.4) + 1}]
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $east_m5 -number_of_straps $count
+# banks: one more M7 pair, its VDD strap over the bank's middle. The IR solver
+# draws each bank's current at the middle of its M6 pins.
+foreach bank $banks {
+    set middle [expr {([[$bank getBBox] xMin] + [[$bank getBBox] xMax]) / 2.0 / $dbu}]
+    add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset [expr {$middle - $core_x0}] \
+        -number_of_straps 1 -starts_with POWER
+}
+
+# north band: the banks' halo removes the VSS strap of the lowest core M6 pair,
+# so one more pair is placed right above it to feed the M5 straps over the
+# band's lowest rows. It starts 0.328 um above the core pair's VDD strap,
+# because pdngen drops a strap placed nearer.
+set core_y0 [expr {[$core_box yMin] / double($dbu)}]
+set halo_top [expr {[$bank3 yMax] / double($dbu) + $halo - $core_y0}]
+set north_m6 [expr {floor(($halo_top - 0.513) / 5.4) * 5.4 + 0.513 + 1.0}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $north_m6 -number_of_straps 1
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
