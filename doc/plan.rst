@@ -311,14 +311,71 @@ insertion delay from its timing view. SRAM clock pins hang on the register tree.
 The tree builder builds the register tree and the clock gates' subtrees. Its own
 balancing of insertion delays is off at the top, because it put a chain of ten
 delay buffers at the root of each branch and left about 600 ps of clock path
-outside the common trunk, which the 5% OCV derate charges to every path. Each
-clock gate and each bank clock pin is then hung on a register-tree net by a
-buffer of its own, chosen so that the flops behind it arrive with the top's
-ungated flops at SS. A bank counts its mean insertion from its Liberty view (the
-mean of its minimum and maximum clock tree paths). In the bank, the SRAMs get
-their own buffer off the net above the nearest leaf, and the scan chains are
-reordered by clock leaf after the tree, so that only the links between leaves
-see skew.
+outside the common trunk, which the 5% OCV derate charges to every path.
+
+Every other clock pin of the top hangs on a tap. The taps are the register
+tree's buffers and an early trunk of ten ``BUFx12`` buffers that runs from the
+clock port along the south band, 8 um below the banks, and up the east region,
+one buffer every 60 um. The trunk's taps arrive 80 to 200 ps after the port,
+well before the register tree's leaves (about 460 ps at SS), which is what a
+bank clock pin needs, since the bank's own 260 ps of insertion comes on top.
+Each clock gate and each bank clock pin is driven from its tap through a chain
+of buffers of its own, one every 150 um with the last beside the pin, and then
+through padding buffers until it reaches its target:
+
+* a clock gate, the mean arrival of the top's ungated flops less the depth of
+  its own subtree,
+* a bank, the mean arrival of the top flops that drive and capture its ports,
+  less the bank's mean insertion from its Liberty view (the mean of its minimum
+  and maximum clock tree paths).
+
+Only a pin that comes early can be padded, so a chain that lands late stays
+late. The lockup latches get a chain of their own from their leaf's input,
+and each SRAM a buffer of its own off the net above the nearest register leaf.
+
+.. list-table:: Clock arrivals at SS after the tree, placement estimates (top-cts-7)
+   :header-rows: 1
+
+   * - Group
+     - Target (ps)
+     - Reached (ps)
+   * - ungated flops (4,671), mean
+     - 
+     - 462.4
+   * - flops behind the ``u_dispatch`` gate
+     - 462.4
+     - 453.3
+   * - flops behind the ``u_ingress`` gate
+     - 462.4
+     - 460.3
+   * - flops behind the ``u_merge`` gate
+     - 462.4
+     - 460.8
+   * - flops behind the ``u_egress`` bypass gate
+     - 462.4
+     - 466.6
+   * - flops behind the ``u_egress`` output gate
+     - 462.4
+     - 489.7
+   * - flops behind the ``u_egress`` skid gate
+     - 462.4
+     - 492.5
+   * - ``u_bank0`` flops, against its 1,308 boundary flops
+     - 501.6
+     - 509.5
+   * - ``u_bank1`` flops
+     - 497.2
+     - 494.1
+   * - ``u_bank2`` flops
+     - 495.5
+     - 488.4
+   * - ``u_bank3`` flops
+     - 500.5
+     - 523.6
+
+In the bank, the SRAMs get their own buffer off the net above the nearest
+leaf, and the scan chains are reordered by clock leaf after the tree, so that
+only the links between leaves see skew.
 
 Scan
 ----
