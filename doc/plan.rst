@@ -313,11 +313,15 @@ balancing of insertion delays is off at the top, because it put a chain of ten
 delay buffers at the root of each branch and left about 600 ps of clock path
 outside the common trunk, which the 5% OCV derate charges to every path.
 
-Every other clock pin of the top hangs on a tap. The taps are the register
-tree's buffers and an early trunk of ten ``BUFx12`` buffers that runs from the
+Every other clock pin of the top hangs on a tap. The builder's root buffer sits in
+the north band, at the middle of the register tree, and a chain of three
+buffers feeds it from the port, up the channel west of ``u_bank1``, so that no
+clock wire crosses a bank (a 165 um wire over ``u_bank1`` took 82 ps on the
+tree's estimate and 155 ps after global route). The taps are the register
+tree's buffers, the root feed and an early trunk of ten ``BUFx12`` buffers that runs from the
 clock port along the south band, 8 um below the banks, and up the east region,
 one buffer every 60 um. The trunk's taps arrive 80 to 200 ps after the port,
-well before the register tree's leaves (about 460 ps at SS), which is what a
+well before the register tree's leaves (about 530 ps at SS), which is what a
 bank clock pin needs, since the bank's own 260 ps of insertion comes on top.
 Each clock gate and each bank clock pin is driven from its tap through a chain
 of buffers of its own, one every 150 um with the last beside the pin, and then
@@ -333,7 +337,7 @@ Only a pin that comes early can be padded, so a chain that lands late stays
 late. The lockup latches get a chain of their own from their leaf's input,
 and each SRAM a buffer of its own off the net above the nearest register leaf.
 
-.. list-table:: Clock arrivals at SS after the tree, placement estimates (top-cts-7)
+.. list-table:: Clock arrivals at SS after the tree, placement estimates (top-cts-9)
    :header-rows: 1
 
    * - Group
@@ -341,37 +345,37 @@ and each SRAM a buffer of its own off the net above the nearest register leaf.
      - Reached (ps)
    * - ungated flops (4,671), mean
      - 
-     - 462.4
+     - 533.6
    * - flops behind the ``u_dispatch`` gate
-     - 462.4
-     - 453.3
+     - 533.6
+     - 527.6
    * - flops behind the ``u_ingress`` gate
-     - 462.4
-     - 460.3
+     - 533.6
+     - 541.3
    * - flops behind the ``u_merge`` gate
-     - 462.4
-     - 460.8
+     - 533.6
+     - 530.3
    * - flops behind the ``u_egress`` bypass gate
-     - 462.4
-     - 466.6
+     - 533.6
+     - 532.9
    * - flops behind the ``u_egress`` output gate
-     - 462.4
-     - 489.7
+     - 533.6
+     - 532.1
    * - flops behind the ``u_egress`` skid gate
-     - 462.4
-     - 492.5
+     - 533.6
+     - 536.6
    * - ``u_bank0`` flops, against its 1,308 boundary flops
-     - 501.6
-     - 509.5
+     - 568.2
+     - 569.4
    * - ``u_bank1`` flops
-     - 497.2
-     - 494.1
+     - 555.4
+     - 563.0
    * - ``u_bank2`` flops
-     - 495.5
-     - 488.4
+     - 553.9
+     - 543.6
    * - ``u_bank3`` flops
-     - 500.5
-     - 523.6
+     - 557.1
+     - 557.0
 
 In the bank, the SRAMs get their own buffer off the net above the nearest
 leaf, and the scan chains are reordered by clock leaf after the tree, so that

@@ -31,6 +31,41 @@ proc mean {values} {
     return [expr {$total / [llength $values]}]
 }
 
+# root feed
+# The builder puts its root buffer in the north band, at the middle of the
+# register tree, and the net repair fed it from the port on the south edge
+# through two buffers with a 165 um wire over u_bank1. That wire took 82 ps on
+# the tree's estimate and 155 ps after global route (top-cts-7), so the register
+# tree came 73 ps late against every pin hung on the early trunk. The feed is a
+# chain of three buffers instead, up the channel west of u_bank1, with no wire
+# over a bank.
+set root_buffer [$block findInst clkbuf_0_clk]
+if {$root_buffer eq "NULL"} {
+    error "clock balance: no root buffer clkbuf_0_clk"
+}
+set bank0_box [[$block findInst u_bank0] getBBox]
+set bank1_box [[$block findInst u_bank1] getBBox]
+set channel_x [expr {([$bank0_box xMax] + [$bank1_box xMin]) / 2}]
+lassign [[$root_buffer findITerm A] getAvgXY] found root_x root_y
+set feed_points [list [list $channel_x [expr {[$bank0_box yMin] - round(6.0 * $dbu)}]] \
+    [list $channel_x [expr {[$bank0_box yMax] + round(6.0 * $dbu)}]] \
+    [list [expr {($channel_x + $root_x) / 2}] [expr {[$bank0_box yMax] + round(6.0 * $dbu)}]]]
+[$root_buffer findITerm A] disconnect
+set input $root
+foreach point $feed_points index [lsearch -all $feed_points *] {
+    set buffer [odb::dbInst_create $block $tap_master clock_root_$index]
+    [$buffer findITerm A] connect $input
+    set input [odb::dbNet_create $block clock_root_${index}_net]
+    $input setSigType CLOCK
+    [$buffer findITerm Y] connect $input
+    $buffer setLocation {*}$point
+    $buffer setPlacementStatus PLACED
+}
+[$root_buffer findITerm A] connect $input
+detailed_placement
+estimate_parasitics -placement
+puts [format "clock balance: root buffer fed by %d buffers, at %.1f ps" [llength $feed_points] [arrival clkbuf_0_clk/A]]
+
 # the bank's insertion at SS
 set view [open [dict get $block_views rru_bank]/rru_bank_ss.lib]
 set text [read $view]
