@@ -1,0 +1,278 @@
+ECO bench: the ECO revision's testbench on the patched RTL
+==========================================================
+
+The ECO revision closes a request at once when a response with a syndrome
+arrives for it (interface specification, ECO revision). Its bench is the base
+bench with ``eco/tb.patch`` applied: the reference model gains the revision's
+rules, the random generator sends its posts for open tags only where they are
+sure to be rejected, and four runs test the rule directly. The test plan (section ECO
+revision) describes the rules and the runs. ``make eco-rtl`` copies the RTL,
+design files and bench into ``build/eco`` and applies ``eco/rtl.patch`` and
+``eco/tb.patch``, and ``make eco-bench`` builds the bench there and runs it.
+
+Bench runs
+----------
+
+``make eco-rtl eco-bench`` from the project root, optimized build, seed 1 unless
+given. The build took 14 minutes and the runs 5 s. The table is from the last
+run, after a change to the test plan alone, which reused the build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Seed
+     - Time (s)
+     - Result
+   * - ``workload``
+     - 1
+     - 0.24
+     - BENCH PASS
+   * - ``latency``
+     - 1
+     - 0.03
+     - BENCH PASS
+   * - ``loop``
+     - 1
+     - 0.16
+     - BENCH PASS
+   * - ``drops``
+     - 1
+     - 0.23
+     - BENCH PASS
+   * - ``framing``
+     - 1
+     - 0.18
+     - BENCH PASS
+   * - ``stalls``
+     - 1
+     - 0.34
+     - BENCH PASS
+   * - ``retire``
+     - 1
+     - 0.27
+     - BENCH PASS
+   * - ``apb``
+     - 1
+     - 0.12
+     - BENCH PASS
+   * - ``reset_core``
+     - 1
+     - 0.22
+     - BENCH PASS
+   * - ``reset_apb``
+     - 1
+     - 0.11
+     - BENCH PASS
+   * - ``reset_both``
+     - 1
+     - 0.18
+     - BENCH PASS
+   * - ``random``
+     - 1
+     - 1.71
+     - BENCH PASS
+   * - ``eco_close``
+     - 1
+     - 0.25
+     - BENCH PASS
+   * - ``eco_order``
+     - 1
+     - 0.03
+     - BENCH PASS
+   * - ``eco_latency``
+     - 1
+     - 0.04
+     - BENCH PASS
+   * - ``eco_random``
+     - 1
+     - 0.40
+     - BENCH PASS
+   * - ``reset_core``
+     - 3
+     - 0.27
+     - BENCH PASS
+   * - ``reset_core``
+     - 5
+     - 0.30
+     - BENCH PASS
+
+.. code-block:: text
+
+   FIGURE error_close_latency_cycles 11
+   FIGURE header_latency_cycles 11
+   FIGURE rsp_beats_per_kcycle 1000
+
+The latency is 11 cycles from a response's first beat to its first placement,
+as in the base, for clean responses and for every kind of error close, and every
+later beat follows 11 cycles after its own acceptance. The throughput figure of
+``workload`` is unchanged. The ECO runs print what they exercised:
+
+.. code-block:: text
+
+   eco_close: 54 error closes, 81 beats without strobes
+   eco_close: 190 post beats, 615 response beats, 296 placements, 80 completions, 22244 cycles
+   eco_order: 136 post beats, 170 response beats, 151 placements, 80 completions, 2073 cycles
+   eco_latency: 64 post beats, 155 response beats, 146 placements, 32 completions, 2685 cycles
+   eco_random: 471 error closes, 160 beats without strobes
+   eco_random: 1756 post beats, 23072 response beats, 6640 placements, 605 completions, 24026 cycles
+
+The base runs pass unchanged on the revision. Their syndromes now close
+requests, so ``framing``, ``retire``, ``drops``, ``apb``, ``stalls`` and
+``random`` see early completions and more duplicates than on the base RTL, and
+the model follows them. Every run also passed on seeds 2 and 3 in an
+unoptimized build of the same bench.
+
+The RTL agrees with the specification's ECO rules in every run. We found no
+case where the two disagree.
+
+Build time
+----------
+
+Verilator unrolls loops with constant bounds and expands every task call in
+place, and the whole bench ends up in one C++ function (10.9 MB for the base).
+A first version of the ECO runs made it 17.5 MB, and its optimized build had not
+finished after 36 minutes. The ECO runs now take their loop bounds from
+variables, read their counters from one call site and hand their posts and
+responses to the drivers through one process, which brings the function to
+11.9 MB and the build back to 14 minutes.
+
+Mutants
+-------
+
+The sign-off command's bench and mutants checks ran on ``build/eco`` with a
+scratch configuration that names the ECO runs as an extra bench beside the
+twelve runs of the design file, from ``build/eco`` so that the design file's
+paths lead to the patched RTL and bench:
+
+.. code-block:: text
+
+   cd build/eco && taskset -c 0-2 signoff run ../eco_tb/rru_top_eco.toml --only bench,mutants --out ../eco_tb/signoff
+
+   PASS  bench        16 of 16 items passed, 107 s
+   PASS  mutants      2 of 2 items passed, 430 s
+   figures: bench_rsp_beats_per_kcycle=1000 bench_header_latency_cycles=11
+   SIGNOFF PARTIAL rru_top_eco (not signed off): 2 passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Caught
+     - Bar
+     - Survivors
+   * - all modules
+     - 29 of 30 (96.7%), 3 more proved equivalent
+     - 85%
+     - ``u_ingress.held_psn[0]`` stuck at 0
+   * - control
+     - 18 of 20 (90.0%)
+     - 70%
+     - a constant bit of macro 1's write address select, in ``u_bank0`` and ``u_bank3``
+
+The three survivors are faults with no visible effect (test plan, section of
+that name) and survive on the base RTL too. The draw holds five mutants in the
+revision's logic (``loop_drop``, ``merged_row``, ``held_close``, the bypass of
+``row_complete`` and ``same_index``), and the base runs catch each of them. The
+sign-off command's bench check runs only the design file's twelve runs, and
+its mutants check ran the four ECO runs as well, which passed on the
+unmutated design.
+
+Because the draw reaches only part of the new logic, ten faults were also made
+by hand in copies of the patched RTL and run on the four ECO runs alone
+(unoptimized builds):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - ``eco_close``
+     - ``eco_order``
+     - ``eco_latency``
+     - ``eco_random``
+   * - the close does not write the row (``row_write = landed``)
+     - fail
+     - fail
+     - fail
+     - fail
+   * - a closing duplicate keeps its bytes (``blank`` stuck at 0)
+     - fail
+     - fail
+     - fail
+     - fail
+   * - closing duplicates and zero-length responses dropped
+     - fail
+     - fail
+     - fail
+     - fail
+   * - a complete request closed again (no ``row_complete`` term)
+     - fail
+     - pass
+     - pass
+     - fail
+   * - a stale response closes (no ``context_stale`` term)
+     - fail
+     - pass
+     - pass
+     - fail
+   * - ``row_complete`` without the bypass of the previous landing
+     - fail
+     - pass
+     - pass
+     - pass
+   * - the close does not fill the row (``landing_row`` without the syndrome)
+     - fail
+     - fail
+     - fail
+     - fail
+   * - completion error bit without the closing syndrome
+     - fail
+     - fail
+     - fail
+     - fail
+   * - the close decided on the first beat only (``held_close`` unused)
+     - fail
+     - fail
+     - fail
+     - fail
+   * - the bypass armed by landings only (``previous_landed <= landed``)
+     - fail
+     - pass
+     - pass
+     - pass
+
+``eco_close`` fails on all ten.
+
+Bad input
+---------
+
+``tests/cases/eco_error_not_closing.patch`` applies to a copy of the patched RTL
+and takes the error close out of the row write. A response with a syndrome that
+lands its segment still fills the row and closes the request, but a short,
+duplicate or zero-length one no longer does. The bench must fail on it:
+
+.. code-block:: text
+
+   rm -rf build/eco_tb/selftest && mkdir -p build/eco_tb/selftest
+   cp -r build/eco/rtl build/eco_tb/selftest/rtl
+   patch -d build/eco_tb/selftest/rtl -p1 < tests/cases/eco_error_not_closing.patch
+   make -C build/eco -f tb/bench.mk run BUILD=../eco_tb/selftest/bench RTL_DIR=../eco_tb/selftest/rtl OPT=-O0 RUN=eco_close
+
+   eco_close: every kind of error response, in every bank
+   BENCH FAIL completion of tag 12 not offered by cycle 870 (done beat at 867) (cycle 870, 966014)
+
+Tag 12 is the request of bank 0 closed by a short response with a syndrome. The model
+gave its last placement beat the done flag, the host took it in cycle 867, and no
+completion followed. The other three ECO runs fail on it in the same way
+(``eco_order`` on tag 2, ``eco_latency`` on tag 5, ``eco_random`` on tag 99).
+
+Not run
+-------
+
+* The sign-off command's coverage and gate-level simulation on the revision, and
+  its whole sign-off. The scratch configuration is not in ``signoff/``.
+* The bank-level design file (``designs/rru_bank.json``) with the ECO runs.
+* The four-state reset check and the scan shift check on the revision.
+* The protocol models with the revision's rule. The models document only the
+  base rules.
+* The ECO runs on seeds other than 1 in an optimized build.
