@@ -189,6 +189,6 @@ reason = "core reset, asserted at once and released through a reset synchroniser
 
 [[crossing]]
 scheme = "other"
-from = ["scan_lockup_bank0_1"]
+from = ["scan_lockup_bank0_3"]
 to = ["u_bank0.scan_in"]
-reason = "scan path from the APB flops of chain 1 into u_bank0; in func mode scan_en holds every scan enable low, so the bank's first scan flop never takes it"
+reason = "scan path from the APB flops of chain 3 into u_bank0; in func mode scan_en holds every scan enable low, so the bank's first scan flop never takes it"
