@@ -13,6 +13,9 @@ SIGNOFF ?= signoff
 -include flow/checks.mk
 -include flow/flat_sta.mk
 -include flow/eco.mk
+-include flow/eco_layout.mk
+-include flow/eco_top.mk
+-include flow/handoff.mk
 
 .PHONY: help ci signoff signoff-ci signoff-early lint
 
@@ -22,7 +25,8 @@ help:
 	@echo "make model         the two Murphi models (outside CI)"
 	@echo "make place-bank    the bank through placement"
 	@echo "make place-top     the top through placement"
-	@echo "make signoff       every level to GDS, the whole sign-off of each and the own checks"
+	@echo "make signoff       both revisions of every level to GDS, the whole sign-off of each and the own checks"
+	@echo "make handoff       hand-off views of both revisions from their final databases"
 
 # function checks of both levels
 signoff-ci:
@@ -32,18 +36,24 @@ signoff-ci:
 ci:
 	bash scripts/ci.sh
 
-# Every level from a clean checkout to GDS, then the sign-off of each level and
-# our own checks on the final netlists. The bank's views come from its final
-# database, so they are made in a second pass.
+# Every level of both revisions from a clean checkout to GDS, then the sign-off
+# of each and our own checks on the final netlists. The bank's views come from
+# its final database, so they are made in a second pass. The ECO revision
+# starts from the base's final databases, and its bank is signed off before
+# its top.
 signoff:
 	$(MAKE) final-bank
 	$(MAKE) abstract-bank
 	$(MAKE) final-top feed-points
+	$(MAKE) eco-bank build/eco/rru_bank/rru_bank.json
+	$(MAKE) eco-top build/eco/rru_top/rru_top.json
 	@failed=""; \
 	for step in "$(SIGNOFF) run signoff/rru_bank.toml" "$(SIGNOFF) run signoff/rru_top.toml" \
+	    "$(SIGNOFF) run signoff/rru_bank_eco.toml" "$(SIGNOFF) run signoff/rru_top_eco.toml" \
 	    "$(MAKE) scan-shift-bank" "$(MAKE) scan-shift-top" \
 	    "$(MAKE) four-state NETLISTS='build/rru_top/6_final.v build/rru_bank/6_final.v'" \
-	    "$(MAKE) flat-sta" "$(MAKE) check-boundary" "$(MAKE) check-vt" "$(MAKE) ir-sum"; do \
+	    "$(MAKE) flat-sta" "$(MAKE) check-boundary" "$(MAKE) check-vt" "$(MAKE) ir-sum" \
+	    "$(MAKE) eco-checks"; do \
 	  echo "== $$step"; eval $$step || failed="$$failed; $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed$$failed"; exit 1; fi; echo "signoff: every step passed"

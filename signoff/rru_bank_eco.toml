@@ -1,0 +1,96 @@
+include = "signoff/rru_bank.limits.toml"
+name = "rru_bank-eco"
+# the ECO revision's RTL and bench, from the patched copies under build/eco
+design = "build/eco/rru_bank/rru_bank.json"
+patience = 4
+
+[files]
+synth = "build/eco/rru_bank/1_synth.v"
+odb = "build/eco/rru_bank/6_final.odb"
+gds = "build/eco/rru_bank/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rru_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rru_bank_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["build/eco/rtl/macros/fakeregfile_128x64.sv"]
+
+# only in the top's bench, which tests the bank where it stands
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["build/eco/rtl/macros/fakeregfile_64x64.sv"]
+
+# Bank budgets from the top's floorplan (design plan, timing budgets)
+[[timing.port]]
+name = ["rsp_*", "post_*"]
+modes = ["func"]
+input_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = ["plc_*"]
+modes = ["func"]
+output_ns = [0.0, 0.600]
+
+# the reset comes from a register of the top's reset tree beside the bank
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.600]
+
+# scan ports, joined to the neighbouring bank's chain or the top's lockup latch
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+
+# scan shift at 100 MHz keeps the functional budgets
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after synthesis and the chains stitched after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["post_tag[0]", "post_tag[1]"]
+reason = "the top sends a post to the bank of tag[1:0], so every post a bank sees has the same two low bits and the bank keeps only tag[6:2]"
+
+# The ECO keeps the base's clock tree, pins and outline. Its three new flops
+# hang on existing leaves, which the clock-tree comparison counts as new sinks.
+[frozen]
+start = "build/rru_bank/6_final.odb"
+keep = ["clock_tree", "pins", "pin_order", "outline"]
+except = ["u_loop.held_close_reg", "u_loop.preread_complete_reg", "u_loop.landed_complete_reg"]
+reason = "the three registers of the error close are new in the ECO revision and are clocked from existing leaf buffers"
+
+# at most 2% of the base's 27,174 cells added or moved
+[[goal]]
+figure = "cells_added"
+max = 543
+
+[[goal]]
+figure = "cells_moved"
+max = 543
+
+[[goal]]
+figure = "cells_added_or_moved"
+value = "cells_added + cells_moved"
+max = 543
