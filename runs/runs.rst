@@ -174,6 +174,50 @@ routing. Figures that rest on the SRAMs' typical-only Liberty are estimates.
      - not run
      - 47,198 with banks and SRAMs, 55%
      - ``top_route.rst``
+   * - top-cts-6
+     - ``rru_top``
+     - 20730c5, b8071f0
+     - global route before repair, stopped (new bank views, ingress credits unplaced)
+     - -272.0 (after the tree's repair -104.0)
+     - -11,645.5
+     - -90.2
+     - 0
+     - not run
+     - 47,265 at placement, 55%
+     - ``top_clock.rst``
+   * - top-cts-7
+     - ``rru_top``
+     - 20730c5, bd5d773
+     - global route and its repair (grid before 9d636c5)
+     - -38.5
+     - -60.1
+     - -24.6 (TNS -1,070)
+     - 0
+     - not run
+     - 47,396 at placement, 55%
+     - ``top_clock.rst``, ``top_return.rst``
+   * - top-route-9
+     - ``rru_top``
+     - 20730c5, 58cf535
+     - detailed route and final stage; the routed timing ECO killed in its detailed route (out of memory); sign-off of the database before it
+     - -56.8
+     - -429.8
+     - -71.9 (TNS -26,202)
+     - 0
+     - 0 router violations
+     - 47,020 cells, taps and fill aside
+     - ``top_clock.rst``, ``signoff_top_summary.txt``
+   * - ECO bank
+     - ``rru_bank``
+     - eco/rtl.patch on 68dc0a0, 32456ae
+     - functional ECO on bank-route-4, final, GDS, views, whole sign-off (SIGNOFF PASS)
+     - +6.9
+     - 0
+     - +4.0
+     - 0
+     - 0 router violations; sign-off drc passes
+     - 4,055.8 um2 of cells; 243 of 27,174 cells added or moved
+     - ``bank_eco.rst``, ``signoff_bank_eco_summary.txt``
 
 Function and loop records:
 

@@ -13,6 +13,21 @@ rru_bank,setup_slack_ns,0.013992
 rru_bank,synth_cells,22016
 rru_bank,timed_endpoints,24058
 rru_bank,wire_length_um,242307
+rru_bank-eco,bench_header_latency_cycles,11
+rru_bank-eco,bench_rsp_beats_per_kcycle,1000
+rru_bank-eco,cell_area_um2,4055.76
+rru_bank-eco,cells_added_or_moved,243
+rru_bank-eco,core_area_um2,9304.14
+rru_bank-eco,die_area_um2,9741.77
+rru_bank-eco,excepted_endpoints,0
+rru_bank-eco,exceptions,2
+rru_bank-eco,hold_slack_ns,0.003963
+rru_bank-eco,period_ns,1.111
+rru_bank-eco,power_mw,49.256
+rru_bank-eco,setup_slack_ns,0.006935
+rru_bank-eco,synth_cells,21387
+rru_bank-eco,timed_endpoints,24070
+rru_bank-eco,wire_length_um,247291
 rru_top,bench_header_latency_cycles,10
 rru_top,bench_rsp_beats_per_kcycle,1000
 rru_top,cell_area_um2,5064.77

@@ -65,7 +65,7 @@ plan, section Clocks, with a table of every group's target and arrival):
      - +2.6 / +9.3 ps
      - +14.5 / +8.0 ps
 
-Global route of top-cts-9
+Global route and sign-off of top-route-9 (the top-cts-9 tree)
 -------------------------
 
 The global route's repair met both checks in its own view (setup +12.8 ps,
@@ -92,3 +92,44 @@ Not done: the tree's chain spacing was not shortened for this run (a spacing
 of 60 um had put four to six buffers on the gates' paths, 60 to 130 ps late),
 and the global route's second, full route was not replaced by an incremental
 one, which earlier ran half an hour in overflow passes.
+
+Routed figures
+--------------
+
+top-route-9 was routed to 0 router violations in 63 minutes at 8 threads. Its
+routed timing ECO repaired setup to +10.5 ps and hold to +10.0 ps in its own
+view (310 hold buffers, 3,228 nets to reroute), but the out-of-memory killer
+ended its detailed route after five passes (12,773 down to 1,908 violations),
+while two sign-off runs shared the machine:
+
+.. code-block:: text
+
+   Out of memory: Killed process 15759 (openroad.bin) total-vm:24994404kB, anon-rss:24114616kB
+
+The sign-off then ran on a copy of the final database from before the ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-route-1
+     - top-route-9, before its routed ECO
+   * - port-register skew, SS / TT / FF (at most 55.6 ps)
+     - 197.9 / 173.8 / 162.9 ps
+     - 67.2 / 60.6 / 56.2 ps
+   * - port registers over, SS
+     - 875 of 1,647
+     - 147 of 1,651
+   * - worst clock slew, TT (at most 60 ps)
+     - 129.4 ps, ``scan_lockup_bank0_1``
+     - 123.2 ps, ``scan_lockup_bank0_4``, 51 pins
+   * - boundary skew, worst bank (own check, 50 ps)
+     - 169.0 ps (``u_bank1``)
+     - 96.7 ps (``u_bank2``); the other three within 50
+   * - hold at FF
+     - -23.4 ps
+     - -71.9 ps, return registers into the merge registers
+
+The port skew's worst register is ``u_post.in_data[28]``, 67 ps before the
+mean. The lockup latches' chains still leave long nets at the latches in
+front of ``u_bank0``. Both, and ``u_bank2``'s late clock pin, are open.

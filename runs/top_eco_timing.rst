@@ -205,3 +205,14 @@ What is left and what was not checked
   router's own check and the antenna check are the only layout checks made.
 * ``make eco-timing-top`` was not run. The runs used the same command line as
   its recipe.
+
+top-route-9
+-----------
+
+On top-route-9 the ECO found 1,034 hold endpoints and repaired setup to
++10.5 ps and hold to +10.0 ps in its own view, adding 1,515 cells (310 hold
+buffers). 3,228 nets were to be rerouted, 182 of them cut on a pin. The
+detailed route went 12,773, 3,803, 3,002, 2,219 and 1,908 violations in five
+passes, each slower than the last while two sign-off runs shared the machine,
+and the out-of-memory killer then ended it at 24 GB. So the final database of
+top-route-9 is the one before the ECO, and the stage has not finished on it.

@@ -8,15 +8,14 @@ as four hardened banks (`rru_bank`) under a top (`rru_top`) with 27 SRAM macros.
 
 ![rru_bank routed: bitmap loop red, contexts orange, segment table green, rotator blue, SRAMs dark grey](runs/rru_bank_final.png)
 
-**Status: the bank is signed off (`SIGNOFF PASS rru_bank`, bank-route-4, run
-again at e4a38f4 with the changed bench). The top's last whole sign-off is
-top-route-1 (flow e4a38f4, RTL ee8ec1e): `SIGNOFF OPEN rru_top`, 24 checks
-passed, with setup, hold, slew, clock skew, IR drop and the RTL item open, each
-listed in `signoff/pending`. Since then each bank returns through a register
-beside it (ae927c2), the top's synthesis keeps register names and ties each
-constant locally, and the clock balance is rebuilt (0cb6f12); that top
-(top-grt-4) has reached global route and is not routed or signed off yet.**
-The functional ECO's RTL patch is written; its layout is not started.
+**Status: not signed off as a whole. The bank is signed off (`SIGNOFF PASS
+rru_bank`, bank-route-4), and so is the ECO revision's bank (`SIGNOFF PASS
+rru_bank-eco`, commit 32456ae, `runs/signoff_bank_eco_summary.txt`). The top's
+latest sign-off is of top-route-9 (RTL 20730c5, flow 58cf535) before its routed
+timing ECO, which the out-of-memory killer stopped in its detailed route:
+setup, hold, slew and clock skew are open, each with a row in `signoff/pending`;
+equivalence, RTL against netlist, the bench, IR drop and the rest pass. The ECO
+top, the hand-off views and release 1.0 are not built.**
 
 ![rru_top routed: four banks in one row with plain channels, the monitor site in pink, the staging SRAMs at the east edge](runs/rru_top_final.png)
 
@@ -25,24 +24,32 @@ The functional ECO's RTL patch is written; its layout is not started.
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
 | Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, the rest not applicable | bank-route-4, 948c953 |
-| Core clock at SS with OCV, bank | 900 MHz (1.111 ns) | setup +14.0 ps on extracted parasitics (sign-off: +14.0 ps) | bank-route-4 |
-| Hold at FF, bank | no violation | +5.3 ps (sign-off: +5.3 ps) | bank-route-4 |
-| Bank routing | no violation | 0 router violations, sign-off drc and lvs pass | bank-route-4 |
-| Top sign-off | SIGNOFF PASS | not met: SIGNOFF OPEN, 24 checks passed; slack, electrical, clocks, ir, equiv and rtl open (`signoff/pending`, `runs/signoff_top_summary.txt`) | top-route-1 |
-| Core clock at SS with OCV, top | 900 MHz | setup -143.8 ps at sign-off, -181.7 ps in flat timing (return from `u_bank3` into the merge) | top-route-1 |
-| Hold at FF, top | no violation | -23.4 ps at sign-off and in flat timing (skid into placement register) | top-route-1 |
-| Top routing | no violation | 0 router violations; sign-off routing and lvs pass | top-route-1 |
-| Response throughput | 1,000 beats per 1,000 cycles | `FIGURE rsp_beats_per_kcycle 1000` | bench run `workload`, sign-off function checks at ec96054 |
-| Header to first placement | at most 14 cycles | `FIGURE header_latency_cycles 10` | bench run `latency`, same run |
-| Restructured loop cycle-identical to the original | every output, every cycle | identical over all twelve bench runs | `runs/loop_compare.rst` |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels (sign-off's own check, in CI) | bank sign-off, CI |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 95.0% at the bank | bank sign-off |
+| ECO bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; 243 of 27,174 cells added or moved (0.89%, limit 2%) | ECO bank, 32456ae (`runs/bank_eco.rst`) |
+| Core clock at SS with OCV, bank | 900 MHz (1.111 ns) | +14.0 ps (base), +6.9 ps (ECO) at sign-off | bank-route-4; ECO bank |
+| Hold at FF, bank | no violation | +5.3 ps (base), +4.0 ps (ECO) | bank-route-4; ECO bank |
+| Top sign-off | SIGNOFF PASS | not met: slack, electrical and clocks open (`signoff/pending`) | top-route-9 before its routed ECO, 58cf535 |
+| Core clock at SS with OCV, top | 900 MHz | setup -56.8 ps, 17 endpoints (-143.8 ps at top-route-1); the routed ECO reached +10.5 ps in its own view before it was killed | top-route-9 |
+| Hold at FF, top | no violation | -71.9 ps, 629 endpoints, return registers into the merge (-23.4 ps at top-route-1); routed ECO +10.0 ps in its own view, killed | top-route-9 |
+| Slew, top | 0.32 ns | 0.400 ns worst, 60 pins, bank inputs from the ingress (40.9 ns at top-route-1, tie nets, now fixed) | top-route-9 |
+| Port-register skew, top | 55.6 ps | 67.2 ps SS, 60.6 ps TT, 56.2 ps FF (198 ps at top-route-1) | top-route-9 |
+| Bank boundary skew (own check) | 50 ps | three banks within 50 ps, `u_bank2` +96.7 ps (169 ps at top-route-1) | top-route-9 |
+| Top routing | no violation | 0 router violations after 63 minutes at 8 threads | top-route-9 |
+| Static IR drop, top | 2.0% per rail | 1.55% VDD, 1.68% VSS at sign-off (6.85% at top-route-1); with the bank's 0.80%, 2.48% against 3% | top-route-9, `runs/top_ir.rst` |
+| RTL against netlist, equivalence | pass | both pass (RTL: 59 registers unpaired at top-route-1) | top-route-9 |
+| Response throughput | 1,000 beats per 1,000 cycles | `FIGURE rsp_beats_per_kcycle 1000`, base and ECO | bench runs `workload` |
+| Header to first placement | at most 14 cycles | 11 cycles, base and ECO | bench runs `latency`, `eco_latency` |
+| Restructured loop cycle-identical to the original | every output, every cycle | identical over all runs, base (`runs/loop_compare.rst`) and ECO (418,033 cycles, `runs/eco_loop_compare.rst`) | c28caa7, 46ba09b |
+| Coverage | 90% of lines and branches | 100% and 100% (sign-off's own check) | bank and top sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | pass at both levels (sign-off), three survivors at the top; ECO RTL 29 of 30 and 18 of 20 | top-route-9 sign-off; `runs/eco_bench.rst` |
 | Bank size | 26,000 cells planned | 22,016 synthesized, 27,174 placed and routed; planned size corrected to 22,000 | bank-route-4 |
-| Top size, own cells | 14,000 cells planned | 29,103 synthesized with the return registers (2,264 flops and their clearing gates) and 766 tie cells; 23,709 before | top synthesis at e4f648a (68dc0a0 before) |
-| SLVT share | at most 25% of cells | bank: 4 of 27,174 cells; top 2.6%; whole unit 0.7% of 144,262 cells (own check) | bank-route-4, top-route-1 |
-| Static IR drop | under 3% per rail (0.9% bank, 2.0% top) | bank 0.80%; top 6.85%, 7.66% added (own IR sum) | bank sign-off, top-route-1 |
+| Top size, own cells | 14,000 cells planned | 31,434 synthesized (return registers and their gates, 766 tie cells), 47,020 after routing | top-route-9 |
+| SLVT share | at most 25% of cells | bank 0.06%, top 0.30%, unit 0.13% (own check) | top-route-9 |
 
 Figures through the SRAMs rest on their typical-only Liberty and are estimates.
+The top-route-9 sign-off ran on a copy of its final database before the routed
+timing ECO (`build/rru_top_r9pre`, with a configuration that differs from
+`signoff/rru_top.toml` only in those two paths); its drc check had not finished
+when these figures were written.
 
 ## RTL freeze
 
@@ -53,92 +60,59 @@ the top's global route (top-grt-2) timed the credit return from the east edge
 at -855 ps; a returning credit is now free two cycles after its beat leaves.
 ae927c2 and e4f648a put a return register beside each bank, which clears the
 slot unless valid, because sign-off of top-route-1 timed the bank returns
-into the merge at -143.8 ps; the latency is now 11 cycles.
+into the merge at -143.8 ps; the latency is now 11 cycles. 20730c5 chains the
+merge's OR bank by bank, because top-grt-4 carried 1,697 wires under
+`u_bank2` (review row C1).
 
 ## What is closed and what is open
 
-Closed: the specification and plan, the review table, both Murphi models, the RTL
-of both levels with both loop versions, the testbench with its reference model,
-the constraints of both modes at both levels, the bank from RTL to signed-off
-GDS with its abstract (LEF and Liberty at SS, TT and FF, each in its own
-session), the top from RTL through scan, clock tree, routing and GDS with
-plain channels between the banks, a first whole sign-off run of each level in
-both modes, and these checks of our own, each with a self test: scan shift
-simulation, four-state reset simulation, flat timing across the hierarchy, bank
-boundary skew and insertion, Vt share and the IR drop of both levels added.
+Closed: the specification and plan, the review table, both Murphi models, the
+RTL of both levels with both loop versions, the testbench with its reference
+model, the constraints of both modes, the bank from RTL to signed-off GDS with
+its abstract, the functional ECO's RTL and bench patches (`eco/`), its bench
+runs, mutants and loop comparison, the ECO bank's layout and its sign-off, the
+integration guide (`doc/integration.rst`), and these checks of our own, each
+with a self test: scan shift simulation, four-state reset simulation, flat
+timing across the hierarchy, bank boundary skew and insertion, Vt share and the
+IR drop of both levels added. Closed in the top since top-route-1, with a
+record each: the return path (`runs/top_return.rst`), the tie nets
+(`runs/top_ties.rst`), IR drop (`runs/top_ir.rst`), RTL against netlist and
+the equivalence of the banks' scan inputs, and the routed ECO's router
+violations (`runs/top_eco_timing.rst`).
 
-Open:
-- The top's sign-off (top-route-1, `runs/top_route.rst`), with a row in
-  `signoff/pending` for each failing item:
-  - setup -143.8 ps at SS on the bank returns into the merge. The merge now
-    takes the OR bank by bank from the west (20730c5, review row C1), which
-    placed at -12.0 ps (one endpoint) and has not gone further yet. Each bank now
-    returns through a register beside it that clears the slot unless valid,
-    and the merge is an OR of the four (ae927c2); top-grt-4 placed at
-    +7.4 ps and built its tree at +7.6 ps, but its global route needed 21
-    minutes of extra iterations against overflow and then timed at -857.4 ps
-    setup and -571.6 ps hold at SS before repair, which has not been read yet.
-    About 2,260 returned bits crossed the south band east of `u_bank2`, and a
-    detoured clock net there cost 559 ps;
-  - hold -23.4 ps at FF, skid into placement register;
-  - the routed timing ECO now finishes with 0 router violations at both
-    levels and ends the top's final stage (237c2f8, `runs/top_eco_timing.rst`):
-    on copies of top-route-1 it took setup from -143.8 to -27.7 ps at SS and
-    hold from -23.4 to -2.4 ps at FF (extracted, its own view); DRT-1231 came
-    from wires that the router had cut on a pin of their own net, RSZ-0074
-    from rebuffering without global routes;
-  - slew: one tie cell drove the constants of the whole die (40.9 ns); since
-    ae927c2 every constant has its own tie cell (not yet routed);
-  - clock port skew 198 ps against 55.6 ps and lockup clock slew 129 ps
-    against 60 ps; the clock balance was rebuilt in 0cb6f12 (early trunk,
-    boundary targets, lockup chains), not yet through sign-off;
-  - RTL against netlist: 59 registers and 136 macro inputs could not be
-    paired; the top's synthesis now runs without memory widening and with
-    `opt -keepdc` (ae927c2), not yet through sign-off;
-  - static IR drop 6.85% on each rail against the top's 2.0% share, at the
-    staging SRAM columns on the east edge. The east region's grid is rebuilt
-    for the SRAM load (81d2416, `runs/top_ir.rst`, drop map
-    `runs/rru_top_ir_map.png`): our own analysis of top-route-1's placement
-    gives 1.51% (VDD) and 1.68% (VSS) there, but three rails by the bank row
-    still read 3.3 to 4.5%, and no sign-off has run on it.
-- Equivalence of the banks' stitched scan inputs is no longer open: with the
-  banks' scan inputs held at 0 in functional mode (`[[inserted]] hold`),
-  `signoff run --only equiv` passed on top-route-1's data (6 of 6 items).
-- Own checks on the final data (top-route-1), each a row in `signoff/pending`
-  where it fails: flat timing fails with the figures above; the boundary check
-  fails on skew (up to 169 ps against 50); the IR sum fails (7.66% against
-  3%); the scan shift simulation passes through all eight chains of the top
-  and the banks; the four-state reset simulation of both final netlists
-  passes; the Vt check passes. Sign-off's drc, lvs and routing pass on the top
-  (its drc ran on 177 of the die's 882 windows).
-- The return registers have no fence: an exclusive region under each bank
-  stopped global placement (GPL-0305, the region's free area counted
-  negative), so `u_bank0`'s return registers spread east up to x = 188 um.
-- Mutant survivors: the bank's post-stage valid without its reset cannot be seen
-  at the ports with this reset tree (`tb/plan.rst`), and three others reach no
-  output at all.
-- The bench's known weaknesses are listed in `tb/plan.rst`: the sign-off bench
-  runs `reset_core` on seed 1 only (seeds 3 and 5 run in
-  `make -f tb/bench.mk bench`), and the credit check's dropped-late-copy
-  branch runs only in its self test on a bad RTL copy.
-- The retire unit sits in the north band, which the plan now gives as its
-  place by its data flow (`doc/plan.rst`, Floorplan).
-- The functional ECO: its RTL change is written as `eco/rtl.patch` (both loop
-  versions and the bank, three new flops per bank, no top change), which
-  `make eco-rtl` applies to a copy in `build/eco`; the two patched loop
-  versions compare identical on the twelve base bench runs. The ECO's own
-  bench runs and reference model rules, its layout scripts and sign-off
-  configurations, the hand-off views and the release are not written yet. A
-  resynthesis of the patched bank changes about 630 cells' mapping, far over
-  the 2% bar, so the layout ECO inserts the new logic into the routed
-  database.
+Open, each with a row in `signoff/pending`:
+- the top's setup and hold. The routed timing ECO of the final stage repaired
+  both in its own view (+10.5 ps setup, +10.0 ps hold, 310 hold buffers), and
+  its detailed route of 3,228 nets was going down (12,773, 3,803, 3,002, 2,219,
+  1,908 violations) when the out-of-memory killer ended it (24 GB, beside two
+  sign-off runs). The hold miss comes from the merge gate's tap chain, which the
+  global route's second, full route made long (`runs/top_clock.rst`);
+- slew on bank inputs from the ingress (0.400 ns against 0.32);
+- port-register skew (67.2 ps at SS) and the lockup latches' clock slew
+  (123 ps at `scan_lockup_bank0_4`);
+- our boundary check on `u_bank2` (+96.7 ps) and the bank view's insertion
+  against the database (15.2 ps against 5);
+- flat timing, not run on top-route-9;
+- the ECO top, its own checks and the hand-off views, which start from the base
+  top's final database.
+
+Known weaknesses: mutant survivors (the bank's post-stage valid without its
+reset, `held_psn[0]` stuck at 0, a segment-table address constant in two
+banks; `tb/plan.rst`); the return registers have no fence, since an exclusive
+region stopped global placement (GPL-0305); the sign-off bench runs
+`reset_core` on seed 1 only (seeds 3 and 5 run in `make -f tb/bench.mk bench`);
+the IR fix over the banks puts a strap over each bank's middle, where the
+solver draws the bank's current (`runs/top_ir.rst`).
 
 ## Use
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: function checks of both levels (lock, design, bench, coverage, mutants), the four-state check with its self test, the bank flow through placement with its checks, early sign-off of both levels, and the floorplan checks with their self test |
-| `make signoff` | every level from a clean checkout to GDS, both sign-offs and our own checks |
+| `make signoff` | both revisions of every level from a clean checkout to GDS, every sign-off and our own checks |
+| `make eco-rtl`, `make eco-bench`, `make eco-loop-compare` | the ECO revision's RTL and bench on a patched copy in `build/eco`, its bench runs and loop comparison |
+| `make eco-bank`, `make eco-top` | the ECO revision of each level from the base's final database |
+| `make handoff` | the hand-off views of both revisions in `build/handoff` |
 | `make final-bank`, `make abstract-bank`, `make final-top` | each level to GDS; the bank's views from its final database |
 | `make eco-timing-top` | the timing ECO alone on the top's final database (`final-top` ends with it) |
 | `make scan-shift-bank`, `make scan-shift-top` | scan shift simulation of the final netlists |
@@ -160,6 +134,7 @@ checks that they are present and installs the Debian packages it uses.
 - `doc/plan.rst`: the design plan, with pipeline, floorplan, clocking and budgets
 - `doc/interface.rst`: the interface specification, ports and registers
 - `doc/design_review.rst`: the review table
+- `doc/integration.rst`: what chip integration needs, for both revisions
 - `doc/models.rst`: the protocol models and what they found
 - `tb/plan.rst`: the test plan, with the scan shift and four-state checks
 - `runs/runs.rst`: the run table, with a record of each run that decided something
