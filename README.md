@@ -12,10 +12,15 @@ as four hardened banks (`rru_bank`) under a top (`rru_top`) with 27 SRAM macros.
 rru_bank`, bank-route-4), and so is the ECO revision's bank (`SIGNOFF PASS
 rru_bank-eco`, commit 32456ae, `runs/signoff_bank_eco_summary.txt`). The top's
 latest sign-off is of top-route-9 (RTL 20730c5, flow 58cf535) before its routed
-timing ECO, which the out-of-memory killer stopped in its detailed route:
-setup, hold, slew and clock skew are open, each with a row in `signoff/pending`;
-equivalence, RTL against netlist, the bench, IR drop and the rest pass. The ECO
-top, the hand-off views and release 1.0 are not built.**
+timing ECO, which the out-of-memory killer stopped in its detailed route. It
+ended `SIGNOFF FAIL rru_top`: setup, hold, slew and clock skew are open, each
+with a row in `signoff/pending`; rtl and ir failed only because their pending
+rows were still listed (both items pass, and the rows are removed); levels
+failed because the bank's sign-off report predated the top's RTL changes (the
+bank's sign-off is being run again), and record because the run was not
+recorded. Equivalence, the bench, drc, lvs, routing and the rest pass
+(`runs/signoff_top_summary.txt`). The ECO top, the hand-off views and release
+1.0 are not built.**
 
 ![rru_top routed: four banks in one row with plain channels, the monitor site in pink, the staging SRAMs at the east edge](runs/rru_top_final.png)
 
@@ -48,8 +53,7 @@ top, the hand-off views and release 1.0 are not built.**
 Figures through the SRAMs rest on their typical-only Liberty and are estimates.
 The top-route-9 sign-off ran on a copy of its final database before the routed
 timing ECO (`build/rru_top_r9pre`, with a configuration that differs from
-`signoff/rru_top.toml` only in those two paths); its drc check had not finished
-when these figures were written.
+`signoff/rru_top.toml` only in those two paths).
 
 ## RTL freeze
 
