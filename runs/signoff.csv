@@ -1,5 +1,5 @@
 name,figure,value
-rru_bank,bench_header_latency_cycles,10
+rru_bank,bench_header_latency_cycles,11
 rru_bank,bench_rsp_beats_per_kcycle,1000
 rru_bank,cell_area_um2,4042.17
 rru_bank,core_area_um2,9304.14
@@ -8,7 +8,7 @@ rru_bank,excepted_endpoints,0
 rru_bank,exceptions,2
 rru_bank,hold_slack_ns,0.005323
 rru_bank,period_ns,1.111
-rru_bank,power_mw,49.403
+rru_bank,power_mw,49.2598
 rru_bank,setup_slack_ns,0.013992
 rru_bank,synth_cells,22016
 rru_bank,timed_endpoints,24058

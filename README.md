@@ -9,7 +9,7 @@ as four hardened banks (`rru_bank`) under a top (`rru_top`) with 27 SRAM macros.
 ![rru_bank routed: bitmap loop red, contexts orange, segment table green, rotator blue, SRAMs dark grey](runs/rru_bank_final.png)
 
 **Status: not signed off as a whole. The bank is signed off (`SIGNOFF PASS
-rru_bank`, bank-route-4), and so is the ECO revision's bank (`SIGNOFF PASS
+rru_bank`, bank-route-4, run again at 8758d86), and so is the ECO revision's bank (`SIGNOFF PASS
 rru_bank-eco`, commit 32456ae, `runs/signoff_bank_eco_summary.txt`). The top's
 latest sign-off is of top-route-9 (RTL 20730c5, flow 58cf535) before its routed
 timing ECO, which the out-of-memory killer stopped in its detailed route. It
@@ -17,7 +17,7 @@ ended `SIGNOFF FAIL rru_top`: setup, hold, slew and clock skew are open, each
 with a row in `signoff/pending`; rtl and ir failed only because their pending
 rows were still listed (both items pass, and the rows are removed); levels
 failed because the bank's sign-off report predated the top's RTL changes (the
-bank's sign-off is being run again), and record because the run was not
+bank's sign-off has since been run again at 8758d86 and passes), and record because the run was not
 recorded. Equivalence, the bench, drc, lvs, routing and the rest pass
 (`runs/signoff_top_summary.txt`). The ECO top, the hand-off views and release
 1.0 are not built.**
