@@ -159,12 +159,28 @@ $(TOP_BUILD)/5_2_route.odb: $(call hashed,$(TOP_BUILD)/5_1_grt.odb $(TOP_SETTING
 route-top-run:
 	$(call TOP_STAGE,5_2_route,detail_route)
 
-# The final stage ends with the timing ECO on the routed wires, which rewrites
-# 6_final in place (runs/top_eco_timing.rst), at eight threads for its route.
-$(TOP_BUILD)/6_final.odb: $(call hashed,$(TOP_BUILD)/5_2_route.odb $(TOP_SETTINGS) flow/lib/report.tcl flow/lib/final.tcl flow/lib/eco_slew.tcl flow/lib/eco_timing.tcl $(TOP_CLOCK))
+# The final stage ends with four rounds of ECO on the routed wires, the clock
+# repair, the split of slow data nets, the bank clock balance and the timing
+# repair, each of which rewrites 6_final in place (runs/top_eco_timing.rst), at
+# eight threads for its route.
+$(TOP_BUILD)/6_final.odb: $(call hashed,$(TOP_BUILD)/5_2_route.odb $(TOP_SETTINGS) flow/lib/report.tcl flow/lib/final.tcl flow/lib/eco_slew.tcl flow/lib/eco_timing.tcl flow/rru_top/eco_clock.tcl flow/rru_top/eco_split.tcl flow/rru_top/eco_balance.tcl $(TOP_CLOCK))
 	$(call TOP_STAGE,6_final,final)
 	$(call TOP_STAGE,6_eco_slew,eco_slew)
+	$(MAKE) --no-print-directory THREADS=8 TOP_BUILD=$(TOP_BUILD) eco-clock-top-run
+	$(MAKE) --no-print-directory THREADS=8 TOP_BUILD=$(TOP_BUILD) eco-split-top-run
+	$(MAKE) --no-print-directory THREADS=8 TOP_BUILD=$(TOP_BUILD) eco-balance-top-run
 	$(MAKE) --no-print-directory THREADS=8 TOP_BUILD=$(TOP_BUILD) eco-timing-top-run
+
+# each of the first three rounds alone, on the final database as it stands
+.PHONY: eco-clock-top-run eco-split-top-run eco-balance-top-run
+eco-clock-top-run:
+	ECO_STEP=clock CORNERS=tt $(call TOP_STAGE,6_eco_clock,eco_timing)
+
+eco-split-top-run:
+	ECO_STEP=split CORNERS=ss $(call TOP_STAGE,6_eco_split,eco_timing)
+
+eco-balance-top-run:
+	ECO_STEP=balance CORNERS=ff $(call TOP_STAGE,6_eco_balance,eco_timing)
 
 # the timing ECO alone, on the final database as it stands
 .PHONY: eco-timing-top

@@ -51,29 +51,37 @@ set_routing_layers -signal M2-$top_routing_layer -clock $clock_routing_layers
 set_global_routing_layer_adjustment M2-$top_routing_layer 0.20
 global_route -start_incremental
 
-# Repair with the enable free, as at global route. The margins allow for the
-# difference between this extraction and sign-off's.
-set eco_setup_margin 10
-set eco_hold_margin 10
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
+# A level's own edits (ECO_STEP) take the place of the timing repair in a
+# round of their own, so that the repair after them reads their wires as
+# extracted.
+set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "timing"}]
+if {$step ne "timing"} {
+    source flow/$level/eco_$step.tcl
+} else {
+    # Repair with the enable free, as at global route. The margins allow for
+    # the difference between this extraction and sign-off's.
+    set eco_setup_margin 10
+    set eco_hold_margin 10
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
 
-# Rebuffering and buffer removal build their trees from global routes, and on a
-# routed block the global router holds routes only for the nets that it has
-# rerouted itself. A driver with a load in its own gcell then stops the repair
-# with RSZ-0074, so both moves are left out.
-repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_buffer_removal
-repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
-report_figures "after the timing ECO's repair"
+    # Rebuffering and buffer removal build their trees from global routes, and
+    # on a routed block the global router holds routes only for the nets that
+    # it has rerouted itself. A driver with a load in its own gcell then stops
+    # the repair with RSZ-0074, so both moves are left out.
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_buffer_removal
+    repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
+    report_figures "after the timing ECO's repair"
+}
 
-# Cells as routed, VT swaps among them, are held while the new and resized ones
-# are legalised.
+# Cells as routed, VT swaps among them, are held while the new, resized and
+# moved ones are legalised.
 set held {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $placed $name] && [$inst getPlacementStatus] eq "PLACED"} {
-        set master [lindex [dict get $placed $name] 0]
-        if {[footprint [[$inst getMaster] getName]] eq [footprint $master]} {
+        lassign [dict get $placed $name] master location
+        if {[footprint [[$inst getMaster] getName]] eq [footprint $master] && [$inst getLocation] eq $location} {
             $inst setPlacementStatus LOCKED
             lappend held $inst
         }
@@ -170,13 +178,13 @@ dict for {name net} $rerouted {
         odb::dbWire_destroy $wire
     }
 }
-puts "eco timing: $added cells added, $changed resized or moved, $swapped VT swaps in place"
-puts "eco timing: [dict size $rerouted] nets rerouted, $reconnected with other pins, $on_cells on changed cells, $cut cut on a pin"
-global_route -end_incremental -congestion_report_file $build/6_eco_congestion.rpt
+puts "eco $step: $added cells added, $changed resized or moved, $swapped VT swaps in place"
+puts "eco $step: [dict size $rerouted] nets rerouted, $reconnected with other pins, $on_cells on changed cells, $cut cut on a pin"
+global_route -end_incremental -congestion_report_file $build/6_eco_${step}_congestion.rpt
 
 if {[dict size $rerouted]} {
     set_routing_layers -signal M2-$top_routing_layer
-    detailed_route -output_drc $build/6_eco_route_drc.rpt -verbose 1
+    detailed_route -output_drc $build/6_eco_${step}_route_drc.rpt -verbose 1
     check_antennas
 }
 
@@ -196,6 +204,11 @@ foreach corner $corners {
     read_spef -corner $corner $build/6_final.spef
 }
 set_case_analysis 0 [get_ports scan_en]
-report_figures "final, after the timing ECO"
-report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded > $build/6_eco_timing.rpt
-report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_expanded >> $build/6_eco_timing.rpt
+report_figures "final, after the routed ECO ($step)"
+set paths [open $build/6_eco_$step.rpt w]
+close $paths
+foreach {side corner} {max ss min ff} {
+    if {$corner in $corners} {
+        report_checks -path_delay $side -scenes $corner -group_path_count 5 -format full_clock_expanded >> $build/6_eco_$step.rpt
+    }
+}
