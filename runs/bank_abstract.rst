@@ -403,3 +403,32 @@ top's clock balance puts the last buffer of every chain beside its pin, so the
 tree must deliver those slews at the bank pins. Views with these values have
 not been written or compared with flat timing yet.
 
+
+View insertion against the bank's database
+------------------------------------------
+
+Our boundary check compares the view's ``min_clock_tree_path`` and
+``max_clock_tree_path`` on ``clk`` with the earliest and latest sink arrival
+in the bank's own database. On top-route-9 it read 15.2 ps apart at SS and
+9.0 ps at FF against its bar of 5 ps. The check timed the bank with an ideal
+edge on ``clk``, while the views are written with a 20 ps edge for the early
+path and a 60 ps edge for the late one, so the two sides answered different
+questions. The check's bank session now applies the same two edges
+(``scripts/check_boundary.tcl``), and the figures agree to 0.01 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - View, early / late (ps)
+     - Database, same edges (ps)
+   * - SS
+     - 204.01 / 316.54
+     - 204.01 / 316.54
+   * - FF
+     - 123.01 / 187.11
+     - 123.01 / 187.11
+
+The edges themselves are a property of the top's tree. Every bank clock pin
+is driven from a tap buffer beside it, and after routing the pins saw 21 to
+27 ps at TT (top-route-9), inside the range that the views assume.

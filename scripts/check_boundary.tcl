@@ -88,6 +88,9 @@ if {$part eq "bank"} {
     read_sdc $bank_build/abstract.sdc
     load_parasitics $bank_db
     set_clock_latency -source 0 [all_clocks]
+    # the views' clock edge at the bank pin, as flow/lib/abstract.tcl sets it
+    set_input_transition -min 20 [get_ports clk]
+    set_input_transition -max 60 [get_ports clk]
     sta::worst_slack_cmd max
 
     set sinks {}

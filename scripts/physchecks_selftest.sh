@@ -121,6 +121,27 @@ else
   status=1
 fi
 expect_fail boundary_cut "u_bank1 ss +no propagated clock at u_bank1/clk" env TOP_DB="$out/cut/$stage" "${boundary[@]}"
+
+# check_boundary: bank views whose late insertion is 10 ps off the database
+bank_build=$(dirname "$bank_db")
+mkdir -p "$out/view"
+for file in "$(basename "$bank_db")" "$(basename "${bank_db%.odb}").spef" 2_floorplan.odb abstract.sdc; do
+  if [ -e "$bank_build/$file" ]; then
+    ln -sf "$(realpath "$bank_build/$file")" "$out/view/$file"
+  fi
+done
+for corner in ss tt ff; do
+  python3 - "$bank_build/rru_bank_$corner.lib" "$out/view/rru_bank_$corner.lib" <<'EOF'
+import re, sys
+text = open(sys.argv[1]).read()
+shifted = re.sub(r'(timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")([-0-9.eE]+)',
+                 lambda m: m.group(1) + "%.5f" % (float(m.group(2)) + 10), text, count=1)
+assert shifted != text
+open(sys.argv[2], "w").write(shifted)
+EOF
+done
+expect_fail boundary_view "bank view insertion ss" env TOP_DB="$top_db" BANK_DB="$out/view/$(basename "$bank_db")" \
+  TOP_FLOORPLAN="$(dirname "$top_db")/2_floorplan.odb" "${openroad[@]}" scripts/check_boundary.tcl
 expect_fail boundary_missing "input .* not found" env TOP_DB="$out/missing/$stage" "${boundary[@]}"
 
 if ((status)); then
