@@ -7,6 +7,14 @@ synth = "build/rru_top/1_synth.v"
 odb = "build/rru_top/6_final.odb"
 gds = "build/rru_top/6_final.gds"
 
+# reset_core on the two seeds whose stimulus fault was fixed; the design's
+# bench list already holds the tool's twelve runs
+[[extra_bench]]
+top = "rru_tb"
+files = ["tb/rru_model.sv", "tb/rru_traffic.sv", "tb/rru_tb.sv"]
+plusargs = ["+test=reset_core +seed=3", "+test=reset_core +seed=5"]
+timescale = "1ns/1ps"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rru_top_func.sdc"]
