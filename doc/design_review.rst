@@ -117,7 +117,8 @@ followed top-route-1. Bench runs are named as in the test plan (``+test=NAME``).
      - Zero-length responses travel to the bank as one beat without strobes and are
        dropped there, so the ECO can act on them in the loop. In the ECO revision a
        syndrome on an open request overrides both drops.
-     - run ``framing`` (zero length in the base); the ECO's own runs (not built yet)
+     - run ``framing`` (zero length in the base); in the ECO revision, runs ``eco_close``,
+       ``eco_order``, ``eco_latency`` and ``eco_random``
    * - S3
      - The limits gave the ready signals no budget, so sign-off could pass with a
        late ``plc_tready`` at the chip level.

@@ -529,4 +529,6 @@ error does. Everything above holds for it except the following.
 * Any later response of the request is a duplicate.
 * A request that is already complete is not completed again.
 
-This revision is not built yet.
+The ECO revision's RTL is the base RTL with one patch applied, and its layout is the
+base's routed layout with the new gates and flops added. Its pins, outline and timing
+budgets are those of the base.

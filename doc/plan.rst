@@ -377,6 +377,15 @@ and each SRAM a buffer of its own off the net above the nearest register leaf.
      - 557.1
      - 557.0
 
+After routing, the final stage repairs what the tree's estimates missed, on
+extracted wires. Sinks that end up more than 55 ps of slew at TT from their
+leaf buffer get a branch buffer at their centre. Port registers more than
+40 ps before the mean of all port registers get a delay branch of their own
+(about 25 ps), since the limit on their spread is 55.6 ps. A chain stage whose
+route leaves more than 200 ps of slew gets a repeater in the channel beside
+the bank it runs along, and a bank clock pin more than 10 ps after the others
+gets its own chain buffers in SLVT.
+
 In the bank, the SRAMs get their own buffer off the net above the nearest
 leaf, and the scan chains are reordered by clock leaf after the tree, so that
 only the links between leaves see skew.
