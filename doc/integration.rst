@@ -273,7 +273,10 @@ bank's clock pin, allowing for the bank's own insertion delay (the design plan,
 section Clocks). The chip delivers ``clk`` to the pin and only has to balance
 against the unit's insertion delay. At placement the mean arrival at the top's
 ungated flops was 533.6 ps at SS (top-cts-9, the design plan, section Clocks).
-That is an estimate before routing, and no routed figure is recorded yet.
+That is an estimate before routing. On the routed top, sign-off put the mean
+arrival at the 1,651 port registers of ``clk`` at 539.5 ps at SS, 417.8 ps at
+TT and 348.9 ps at FF, with every port register within 43.8 ps of it
+(top-final-10).
 
 Port budgets
 ------------

@@ -218,6 +218,17 @@ routing. Figures that rest on the SRAMs' typical-only Liberty are estimates.
      - 0 router violations; sign-off drc passes
      - 4,055.8 um2 of cells; 243 of 27,174 cells added or moved
      - ``bank_eco.rst``, ``signoff_bank_eco_summary.txt``
+   * - top-final-10
+     - ``rru_top``
+     - 20730c5, 0f28ed5 (a875ae1 for the boundary check)
+     - final stage of top-route-9 run again: clock, split, balance and timing rounds of routed ECO, GDS, whole sign-off (SIGNOFF FAIL: setup and slew)
+     - -48.1
+     - -288.5
+     - met at every corner
+     - 0
+     - 0 router violations after each round; sign-off drc, lvs and routing pass
+     - 49,129 cells, taps and fill aside
+     - ``top_clock.rst``, ``top_eco_timing.rst``, ``signoff_top_summary.txt``
 
 Function and loop records:
 

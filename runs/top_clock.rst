@@ -133,3 +133,94 @@ The sign-off then ran on a copy of the final database from before the ECO.
 The port skew's worst register is ``u_post.in_data[28]``, 67 ps before the
 mean. The lockup latches' chains still leave long nets at the latches in
 front of ``u_bank0``. Both, and ``u_bank2``'s late clock pin, are open.
+
+Routed rounds of the final stage (top-route-9)
+----------------------------------------------
+
+The open items of the clock class were all found on the routed database, and
+the final stage now repairs them in rounds of routed ECO ahead of the timing
+round, each with its own incremental global and detailed route and
+extraction (``flow/rru_top/eco_clock.tcl``, ``eco_split.tcl`` and
+``eco_balance.tcl``, run by ``flow/lib/eco_timing.tcl`` with ``ECO_STEP``).
+What each round found, read from our own session on the routed database and
+its SPEF:
+
+* Clock-pin slew at TT. The 67 pins over 55 ps sat far from their leaf
+  buffers: the lockup latches of ``u_bank0`` 53 um from theirs on
+  ``clknet_5_2_0_clk`` (123 ps), ``u_reset.reset_stage_reg`` 88 um from its
+  own (105 ps), the APB registers 40 um from three leaf buffers (64 to 91 ps),
+  and a few sinks of the egress and merge leaves. Each such group got a
+  ``BUFx8`` at its centre (nine branches).
+* Port-register skew. Our own count found 1,644 port registers of ``clk``
+  (sign-off 1,651), with a spread of -65.9 to +26.6 ps about their mean at TT.
+  The early ones are the input registers of ``u_post`` and others along the
+  north and west pins, on leaves that the tree made short. Every register more
+  than 40 ps early got a delay branch, a ``BUFx4`` for the early sinks of its
+  leaf (39 branches, about 25 ps each).
+* ``u_bank2``. Its chain net from the north band to the tap below the bank
+  ran 170 um, mostly down the bank's west edge on M5 and then on M3, with
+  5.7 kohm and 45 fF, and reached the next buffer with 336 ps of slew at TT.
+  The bank's clock came 97 ps late at FF against the top registers it
+  exchanges data with. The clock round put a repeater on that net, but its
+  midpoint lies over the bank, and the legaliser moved it next to the chain's
+  first buffer, which took the boundary skew only to +58 ps at FF. The balance
+  round moves it into the channel west of the bank at the midpoint's height,
+  and swaps the chain buffers of each bank more than 10 ps late to SLVT.
+
+After the clock round, with its nets extracted (own session, TT): no clock pin
+over 55 ps, port registers from -47.2 to +21.2 ps about the mean, and bank
+boundary skew within 50 ps except ``u_bank2`` at FF (+58.0 ps).
+
+After the balance round (repeater in the channel at (183.0, 102.2) um, three
+chain buffers in SLVT), our boundary check on its database passed for every
+bank at both corners:
+
+.. list-table:: Bank boundary skew, own check (at most 50 ps), ps from drivers / to capturers
+   :header-rows: 1
+
+   * - Bank, corner
+     - top-route-9 before the rounds
+     - after the clock round
+     - after the balance round
+   * - ``u_bank0`` SS / FF
+     - within 50
+     - -37.0, -0.2 / -24.8, +2.0
+     - -37.8, -0.8 / -25.6, +1.5
+   * - ``u_bank1`` SS / FF
+     - within 50
+     - -6.7, +29.0 / +1.3, +27.0
+     - -8.8, +27.2 / -0.7, +25.4
+   * - ``u_bank2`` SS / FF
+     - up to +82.9 / +96.7
+     - +16.3, +48.7 / +34.4, +58.0
+     - -10.4, +22.0 / +19.0, +42.8
+   * - ``u_bank3`` SS / FF
+     - within 50
+     - +14.1, +44.5 / +19.1, +38.4
+     - -10.3, +19.8 / +11.1, +30.5
+
+The balance round judged the bank pins before its own reroute, so the SLVT
+swaps were decided with the repeater's old wires. They were not needed on top
+of the move, and ``u_bank2`` now comes earlier than ``u_bank3``.
+
+Sign-off of top-final-10
+------------------------
+
+The whole sign-off of the database after all four rounds passed every clock
+item. It failed the class only on its two pending rows, which had nothing left
+to cover:
+
+.. code-block:: text
+
+   pass port_skew/func/SS/clk 0.043762 ns (at most 0.05555), u_post.in_data[47]_reg/CLK at 0.4958, mean 0.5395; 0 of 1651 port registers over
+   pass slew/func/TT 54.028 ps (at most 60), plc_tdata[506]_reg/CLK; 0 of 8408 pins over
+   pass port_skew/func/TT/clk 0.039669 ns (at most 0.05555), _47882_/CLK at 0.3782, mean 0.4178; 0 of 1651 port registers over
+   pass port_skew/func/FF/clk 0.039863 ns (at most 0.05555), _47882_/CLK at 0.3091, mean 0.3489; 0 of 1651 port registers over
+
+Hold met at every corner (+4.2 ps at FF), and our boundary check on the same
+database passed for every bank. The cost most likely shows in setup: the delay
+branches made the early input registers later, so the hold need from the
+input ports rose, and the timing round put hold buffers on inputs that also carry a tight
+setup budget (127 ps on ``cpl_ready``). Setup then missed by 48.1 ps at SS on
+11 endpoints from ``cpl_ready`` (``runs/top_eco_timing.rst``). That chain of cause was not checked path by
+path.

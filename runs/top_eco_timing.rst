@@ -216,3 +216,65 @@ detailed route went 12,773, 3,803, 3,002, 2,219 and 1,908 violations in five
 passes, each slower than the last while two sign-off runs shared the machine,
 and the out-of-memory killer then ended it at 24 GB. So the final database of
 top-route-9 is the one before the ECO, and the stage has not finished on it.
+
+The final stage run again (top-final-10)
+----------------------------------------
+
+The final stage of top-route-9 was run again alone on the machine, now with
+three rounds ahead of the timing round (``runs/top_clock.rst``, section
+Routed rounds of the final stage). Every round uses this script's incremental
+path, and each routed to 0 violations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Cells added, resized or moved, VT swaps in place
+     - Nets rerouted (other pins, changed cells, cut on a pin)
+     - Router violations by iteration
+     - Detailed route
+   * - clock (TT)
+     - 49, 27, 0
+     - 339 (98, 54, 187)
+     - 3,532, 271, 172, 3, 1, 1, 0
+     - about 30 min at 8 threads
+   * - split (SS)
+     - 72, 0, 0
+     - 248 (105, 0, 143)
+     - 2,474, 221, 141, 6, 1, 1, 0
+     - 49 min at 4 threads
+   * - balance (FF)
+     - 0, 1, 3
+     - 140 (0, 2, 138)
+     - 716, 61, 34, 3, 3, 0
+     - 26.6 min at 8 threads
+   * - timing (SS and FF)
+     - 1,988, 6, 75
+     - 4,122 (3,974, 12, 136)
+     - 15,236, 4,329, 3,407, 2,619, 2,276, 2,054, 1,977, 1,825, 1,565, 1,437, 848, 489, 303, ... 27, 18, 17, 17, ... 3, 0 (31 passes)
+     - 2 h 10 min at 8 threads
+
+The timing round's repair reached +10.0 ps of setup at SS and +10.0 ps of hold
+at FF in its own view, with 1,988 cells added, almost all of them hold
+buffers on the return and merge paths. Its detailed route took 31 passes.
+After the first two, which cover the whole die, each pass worked on a few
+crowded gcells with one or two threads busy, so the route took 2 h 10 min for
+4,122 nets. The extracted figures at the end of the round were:
+
+.. code-block:: text
+
+   final, after the routed ECO (timing) ss: setup WNS -4.7 ps TNS -4.7 ps, hold WNS 29.9 ps TNS 0.0 ps
+   final, after the routed ECO (timing) ff: setup WNS 184.6 ps TNS 0.0 ps, hold WNS 4.2 ps TNS 0.0 ps
+   final, after the routed ECO (timing): 49129 cells, taps and fill aside
+
+The split round ran at 4 threads, because its make target was started by
+hand without ``THREADS=8``. The run repeats exactly only at a fixed thread
+count, so the committed recipe (8 threads for every round) has not been run
+end to end as one command.
+
+Sign-off of top-final-10 read setup -48.1 ps at SS (11 endpoints, ``cpl_ready``
+through the hold buffer ``hold26641`` into ``cpl_data[1]_reg``) against -4.7 ps
+in the round's own view, and hold +4.2 ps at FF. It also found 12 pins over
+the slew limit (0.350 ns at ``_34373_/A`` and ``hold25278/Y``), on nets of the
+timing round's hold buffers, which the round before it could not see. Both
+stay open. The difference in setup between the two views was not analysed.

@@ -8,19 +8,20 @@ as four hardened banks (`rru_bank`) under a top (`rru_top`) with 27 SRAM macros.
 
 ![rru_bank routed: bitmap loop red, contexts orange, segment table green, rotator blue, SRAMs dark grey](runs/rru_bank_final.png)
 
-**Status: not signed off as a whole. The bank is signed off (`SIGNOFF PASS
-rru_bank`, bank-route-4, run again at 8758d86), and so is the ECO revision's bank (`SIGNOFF PASS
-rru_bank-eco`, commit 32456ae, `runs/signoff_bank_eco_summary.txt`). The top's
-latest sign-off is of top-route-9 (RTL 20730c5, flow 58cf535) before its routed
-timing ECO, which the out-of-memory killer stopped in its detailed route. It
-ended `SIGNOFF FAIL rru_top`: setup, hold, slew and clock skew are open, each
-with a row in `signoff/pending`; rtl and ir failed only because their pending
-rows were still listed (both items pass, and the rows are removed); levels
-failed because the bank's sign-off report predated the top's RTL changes (the
-bank's sign-off has since been run again at 8758d86 and passes), and record because the run was not
-recorded. Equivalence, the bench, drc, lvs, routing and the rest pass
-(`runs/signoff_top_summary.txt`). The ECO top, the hand-off views and release
-1.0 are not built.**
+**Status: not signed off as a whole, and release 1.0 is not made. The bank is
+signed off (`SIGNOFF PASS rru_bank`, bank-route-4, run again at 8758d86), and so
+is the ECO revision's bank (`SIGNOFF PASS rru_bank-eco`, commit 32456ae,
+`runs/signoff_bank_eco_summary.txt`). The top's latest sign-off is of
+top-final-10, the final stage of top-route-9 run again with four rounds of
+routed ECO (RTL 20730c5, flow a875ae1 and 0f28ed5). It ended `SIGNOFF FAIL rru_top`
+(`runs/signoff_top_summary.txt`): hold now passes at every corner, and setup
+(-48.1 ps at SS, 11 endpoints from `cpl_ready`) and slew (12 pins, 0.350 ns)
+are open, with rows in `signoff/pending`. Port-register skew (43.8 ps at SS),
+clock-pin slew (54.0 ps at TT), IR drop, drc, lvs, routing, rtl and equiv
+pass; clocks failed only on its two pending rows, which are now removed. The
+ECO top, its own
+checks and the hand-off views are not built, because the base top's final
+stage ended too late in this run of the machine.**
 
 ![rru_top routed: four banks in one row with plain channels, the monitor site in pink, the staging SRAMs at the east edge](runs/rru_top_final.png)
 
@@ -32,28 +33,31 @@ recorded. Equivalence, the bench, drc, lvs, routing and the rest pass
 | ECO bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; 243 of 27,174 cells added or moved (0.89%, limit 2%) | ECO bank, 32456ae (`runs/bank_eco.rst`) |
 | Core clock at SS with OCV, bank | 900 MHz (1.111 ns) | +14.0 ps (base), +6.9 ps (ECO) at sign-off | bank-route-4; ECO bank |
 | Hold at FF, bank | no violation | +5.3 ps (base), +4.0 ps (ECO) | bank-route-4; ECO bank |
-| Top sign-off | SIGNOFF PASS | not met: slack, electrical and clocks open (`signoff/pending`) | top-route-9 before its routed ECO, 58cf535 |
-| Core clock at SS with OCV, top | 900 MHz | setup -56.8 ps, 17 endpoints (-143.8 ps at top-route-1); the routed ECO reached +10.5 ps in its own view before it was killed | top-route-9 |
-| Hold at FF, top | no violation | -71.9 ps, 629 endpoints, return registers into the merge (-23.4 ps at top-route-1); routed ECO +10.0 ps in its own view, killed | top-route-9 |
-| Slew, top | 0.32 ns | 0.400 ns worst, 60 pins, bank inputs from the ingress (40.9 ns at top-route-1, tie nets, now fixed) | top-route-9 |
-| Port-register skew, top | 55.6 ps | 67.2 ps SS, 60.6 ps TT, 56.2 ps FF (198 ps at top-route-1) | top-route-9 |
-| Bank boundary skew (own check) | 50 ps | three banks within 50 ps, `u_bank2` +96.7 ps (169 ps at top-route-1) | top-route-9 |
-| Top routing | no violation | 0 router violations after 63 minutes at 8 threads | top-route-9 |
-| Static IR drop, top | 2.0% per rail | 1.55% VDD, 1.68% VSS at sign-off (6.85% at top-route-1); with the bank's 0.80%, 2.48% against 3% | top-route-9, `runs/top_ir.rst` |
-| RTL against netlist, equivalence | pass | both pass (RTL: 59 registers unpaired at top-route-1) | top-route-9 |
+| Top sign-off | SIGNOFF PASS | not met: setup and slew open (`signoff/pending`); hold, clocks, rtl, equiv and the rest pass | top-final-10, 0f28ed5 |
+| Core clock at SS with OCV, top | 900 MHz | setup -48.1 ps, 11 endpoints, `cpl_ready` into `cpl_data` (-56.8 ps at top-route-9, -143.8 ps at top-route-1) | top-final-10 |
+| Hold at FF, top | no violation | met at every corner in both modes (-71.9 ps at top-route-9) | top-final-10 |
+| Slew, top | 0.32 ns | 0.350 ns worst, 12 pins, on nets of the timing round's hold buffers (0.400 ns, 60 pins at top-route-9) | top-final-10 |
+| Port-register skew, top | 55.6 ps | 43.8 ps SS, 39.7 ps TT, 39.9 ps FF (67.2 ps SS at top-route-9, 198 ps at top-route-1); clock-pin slew 54.0 ps at TT against 60 (123 ps at top-route-9) | top-final-10 |
+| Bank boundary skew (own check) | 50 ps | every bank within 50 ps at SS and FF, worst `u_bank2` +42.8 ps at FF (+96.7 ps at top-route-9); view insertion within 0.01 ps of the bank | top-final-10, `runs/top_clock.rst` |
+| Top routing | no violation | 0 router violations after each of the four routed rounds | top-final-10, `runs/top_eco_timing.rst` |
+| Static IR drop, top | 2.0% per rail | 1.54% VDD, 1.68% VSS at sign-off (6.85% at top-route-1); with the bank's 0.80%, 2.35% and 2.47% against 3% (own IR sum) | top-final-10, `runs/top_ir.rst` |
+| RTL against netlist, equivalence | pass | both pass (RTL: 59 registers unpaired at top-route-1) | top-final-10, `runs/top_rtl_equiv.rst` |
 | Response throughput | 1,000 beats per 1,000 cycles | `FIGURE rsp_beats_per_kcycle 1000`, base and ECO | bench runs `workload` |
 | Header to first placement | at most 14 cycles | 11 cycles, base and ECO | bench runs `latency`, `eco_latency` |
 | Restructured loop cycle-identical to the original | every output, every cycle | identical over all runs, base (`runs/loop_compare.rst`) and ECO (418,033 cycles, `runs/eco_loop_compare.rst`) | c28caa7, 46ba09b |
 | Coverage | 90% of lines and branches | 100% and 100% (sign-off's own check) | bank and top sign-off |
 | Mutants | 85% of 30, 70% of 20 in control | pass at both levels (sign-off), three survivors at the top; ECO RTL 29 of 30 and 18 of 20 | top-route-9 sign-off; `runs/eco_bench.rst` |
 | Bank size | 26,000 cells planned | 22,016 synthesized, 27,174 placed and routed; planned size corrected to 22,000 | bank-route-4 |
-| Top size, own cells | 14,000 cells planned | 31,434 synthesized (return registers and their gates, 766 tie cells), 47,020 after routing | top-route-9 |
-| SLVT share | at most 25% of cells | bank 0.06%, top 0.30%, unit 0.13% (own check) | top-route-9 |
+| Top size, own cells | 14,000 cells planned | 31,434 synthesized (return registers and their gates, 766 tie cells), 49,129 after routing and the routed rounds | top-final-10 |
+| SLVT share | at most 25% of cells | bank 0.06%, top 0.45%, unit 0.18% (own check) | top-final-10 |
+| Flat timing (own check) | no violation | setup -84.4 ps at SS (90 endpoints, into `u_bank3`), hold +2.1 ps at FF | top-final-10 |
+| Scan shift and four-state reset (own checks) | pass | both pass on the final netlists; 8 chains of 3,762 to 3,766 flops shifted, the 7 asynchronous-reset flops are on no chain | top-final-10 |
 
 Figures through the SRAMs rest on their typical-only Liberty and are estimates.
-The top-route-9 sign-off ran on a copy of its final database before the routed
-timing ECO (`build/rru_top_r9pre`, with a configuration that differs from
-`signoff/rru_top.toml` only in those two paths).
+top-final-10 is the final stage of top-route-9 run again on its routed
+database, with the clock, split, balance and timing rounds of routed ECO
+(`runs/top_clock.rst`, `runs/top_eco_timing.rst`); its sign-off ran with
+`signoff/rru_top.toml` as committed.
 
 ## RTL freeze
 
@@ -81,32 +85,35 @@ timing across the hierarchy, bank boundary skew and insertion, Vt share and the
 IR drop of both levels added. Closed in the top since top-route-1, with a
 record each: the return path (`runs/top_return.rst`), the tie nets
 (`runs/top_ties.rst`), IR drop (`runs/top_ir.rst`), RTL against netlist and
-the equivalence of the banks' scan inputs, and the routed ECO's router
-violations (`runs/top_eco_timing.rst`).
+the equivalence of the banks' scan inputs (`runs/top_rtl_equiv.rst`), the
+routed ECO's router violations (`runs/top_eco_timing.rst`), and in top-final-10
+the hold at every corner, port-register skew, clock-pin slew and the bank
+boundary skew (`runs/top_clock.rst`). Our scan shift, four-state, boundary and
+Vt checks pass on top-final-10.
 
 Open, each with a row in `signoff/pending`:
-- the top's setup and hold. The routed timing ECO of the final stage repaired
-  both in its own view (+10.5 ps setup, +10.0 ps hold, 310 hold buffers), and
-  its detailed route of 3,228 nets was going down (12,773, 3,803, 3,002, 2,219,
-  1,908 violations) when the out-of-memory killer ended it (24 GB, beside two
-  sign-off runs). The hold miss comes from the merge gate's tap chain, which the
-  global route's second, full route made long (`runs/top_clock.rst`);
-- slew on bank inputs from the ingress (0.400 ns against 0.32);
-- port-register skew (67.2 ps at SS) and the lockup latches' clock slew
-  (123 ps at `scan_lockup_bank0_4`);
-- our boundary check on `u_bank2` (+96.7 ps) and the bank view's insertion
-  against the database (15.2 ps against 5);
-- flat timing, not run on top-route-9;
-- the ECO top, its own checks and the hand-off views, which start from the base
-  top's final database.
+- the top's setup at SS, -48.1 ps on 11 endpoints from `cpl_ready` into
+  `cpl_data`. The timing round put a 127 ps hold buffer on that input, most
+  likely because the clock round had delayed early port registers by about
+  25 ps and so raised the hold need from the ports (not analysed further). Our
+  own view read -4.7 ps there;
+- slew on 12 pins (0.350 ns against 0.32), on nets of the timing round's hold
+  buffers, which come after the split round;
+- flat timing, -84.4 ps at SS into `u_bank3` (hold passes at +2.1 ps);
+- the ECO top, its own checks and the hand-off views. They start from the base
+  top's final database, whose final stage ended with a 2 h 10 min detailed
+  route, too late to route and sign off the ECO top in the same run.
 
 Known weaknesses: mutant survivors (the bank's post-stage valid without its
 reset, `held_psn[0]` stuck at 0, a segment-table address constant in two
 banks; `tb/plan.rst`); the return registers have no fence, since an exclusive
-region stopped global placement (GPL-0305); the sign-off bench runs
-`reset_core` on seed 1 only (seeds 3 and 5 run in `make -f tb/bench.mk bench`);
-the IR fix over the banks puts a strap over each bank's middle, where the
-solver draws the bank's current (`runs/top_ir.rst`).
+region stopped global placement (GPL-0305); `reset_core` on seeds 3 and 5
+runs in sign-off as an extra bench, which counts for coverage and mutants but
+not for a release; the IR fix over the banks puts a strap over each bank's
+middle, where the solver draws the bank's current (`runs/top_ir.rst`); the
+final stage's split round ran at 4 threads (started by hand), so the committed
+recipe has not been run as one command; the balance round decided its SLVT
+swaps before its own reroute.
 
 ## Use
 
@@ -118,7 +125,7 @@ solver draws the bank's current (`runs/top_ir.rst`).
 | `make eco-bank`, `make eco-top` | the ECO revision of each level from the base's final database |
 | `make handoff` | the hand-off views of both revisions in `build/handoff` |
 | `make final-bank`, `make abstract-bank`, `make final-top` | each level to GDS; the bank's views from its final database |
-| `make eco-timing-top` | the timing ECO alone on the top's final database (`final-top` ends with it) |
+| `make eco-timing-top` | the timing round alone on the top's final database (`final-top` ends with the clock, split, balance and timing rounds) |
 | `make scan-shift-bank`, `make scan-shift-top` | scan shift simulation of the final netlists |
 | `make four-state` | four-state reset simulation (`NETLISTS=` for gate level) |
 | `make flat-sta` | flat timing of both levels' final netlists and SPEF at SS and FF in both modes |
