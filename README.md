@@ -13,15 +13,14 @@ signed off (`SIGNOFF PASS rru_bank`, bank-route-4, run again at 8758d86), and so
 is the ECO revision's bank (`SIGNOFF PASS rru_bank-eco`, commit 32456ae,
 `runs/signoff_bank_eco_summary.txt`). The top's latest sign-off is of
 top-final-10, the final stage of top-route-9 run again with four rounds of
-routed ECO (RTL 20730c5, flow a875ae1 and 0f28ed5). It ended `SIGNOFF FAIL rru_top`
+routed ECO (RTL 20730c5, flow 0f28ed5). It ended `SIGNOFF FAIL rru_top`
 (`runs/signoff_top_summary.txt`): hold now passes at every corner, and setup
 (-48.1 ps at SS, 11 endpoints from `cpl_ready`) and slew (12 pins, 0.350 ns)
 are open, with rows in `signoff/pending`. Port-register skew (43.8 ps at SS),
 clock-pin slew (54.0 ps at TT), IR drop, drc, lvs, routing, rtl and equiv
 pass; clocks failed only on its two pending rows, which are now removed. The
-ECO top, its own
-checks and the hand-off views are not built, because the base top's final
-stage ended too late in this run of the machine.**
+ECO top, its own checks and the hand-off views are not built, because the
+base top's final stage ended too late in this run of the machine.**
 
 ![rru_top routed: four banks in one row with plain channels, the monitor site in pink, the staging SRAMs at the east edge](runs/rru_top_final.png)
 
