@@ -162,13 +162,15 @@ route-top-run:
 # The final stage ends with four rounds of ECO on the routed wires, the clock
 # repair, the split of slow data nets, the bank clock balance and the timing
 # repair, each of which rewrites 6_final in place (runs/top_eco_timing.rst), at
-# eight threads for its route.
-$(TOP_BUILD)/6_final.odb: $(call hashed,$(TOP_BUILD)/5_2_route.odb $(TOP_SETTINGS) flow/lib/report.tcl flow/lib/final.tcl flow/lib/eco_slew.tcl flow/lib/eco_timing.tcl flow/rru_top/eco_clock.tcl flow/rru_top/eco_split.tcl flow/rru_top/eco_balance.tcl $(TOP_CLOCK))
+# eight threads for its route. The timing repair reads the bank inputs' setup
+# slack from flat timing of the database it starts from.
+$(TOP_BUILD)/6_final.odb: $(call hashed,$(TOP_BUILD)/5_2_route.odb $(TOP_SETTINGS) flow/lib/report.tcl flow/lib/final.tcl flow/lib/eco_slew.tcl flow/lib/eco_timing.tcl flow/rru_top/eco_clock.tcl flow/rru_top/eco_split.tcl flow/rru_top/eco_balance.tcl scripts/flat_sta.tcl scripts/flat_sta.sh $(TOP_CLOCK))
 	$(call TOP_STAGE,6_final,final)
 	$(call TOP_STAGE,6_eco_slew,eco_slew)
 	$(MAKE) --no-print-directory THREADS=8 TOP_BUILD=$(TOP_BUILD) eco-clock-top-run
 	$(MAKE) --no-print-directory THREADS=8 TOP_BUILD=$(TOP_BUILD) eco-split-top-run
 	$(MAKE) --no-print-directory THREADS=8 TOP_BUILD=$(TOP_BUILD) eco-balance-top-run
+	$(MAKE) --no-print-directory TOP_BUILD=$(TOP_BUILD) bank-input-slack-top-run
 	$(MAKE) --no-print-directory THREADS=8 TOP_BUILD=$(TOP_BUILD) eco-timing-top-run
 
 # each of the first three rounds alone, on the final database as it stands
@@ -189,7 +191,19 @@ eco-timing-top:
 
 .PHONY: eco-timing-top-run
 eco-timing-top-run:
-	$(call TOP_STAGE,6_eco_timing,eco_timing)
+	BANK_INPUT_SLACK=$(TOP_BUILD)/bank_input_slack.txt $(call TOP_STAGE,6_eco_timing,eco_timing)
+
+# Flat setup slack of the bank inputs on the final database as it stands, for
+# the timing repair. The flat check itself fails while any path does, so the
+# listing is judged by its own presence: it is deleted first and written last.
+.PHONY: bank-input-slack-top-run
+bank-input-slack-top-run:
+	rm -f $(TOP_BUILD)/bank_input_slack.txt
+	-BANK_INPUT_SLACK=$$(realpath $(TOP_BUILD))/bank_input_slack.txt $(MAKE) --no-print-directory flat-sta \
+	    FLAT_TOP_NETLIST=$(TOP_BUILD)/6_final.v FLAT_TOP_SPEF=$(TOP_BUILD)/6_final.spef \
+	    FLAT_BANK_NETLIST=$(BANK_BUILD)/6_final.v FLAT_BANK_SPEF=$(BANK_BUILD)/6_final.spef \
+	    FLAT_MODES=func FLAT_CORNERS=ss FLAT_STA_OUT=$(TOP_BUILD)/flat_round > $(TOP_BUILD)/bank_input_slack.log 2>&1
+	test -s $(TOP_BUILD)/bank_input_slack.txt || { tail $(TOP_BUILD)/bank_input_slack.log; exit 1; }
 
 $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef: $(TOP_BUILD)/6_final.odb ;
 

@@ -229,6 +229,17 @@ routing. Figures that rest on the SRAMs' typical-only Liberty are estimates.
      - 0 router violations after each round; sign-off drc, lvs and routing pass
      - 49,129 cells, taps and fill aside
      - ``top_clock.rst``, ``top_eco_timing.rst``, ``signoff_top_summary.txt``
+   * - top-final-11
+     - ``rru_top``
+     - 20730c5, this record's commit
+     - top-final-10's database with the timing round run again: SDC read after the SPEF, bank inputs raised to flat timing, hold buffer nets driven; GDS, whole sign-off and own checks
+     - +11.9
+     - 0
+     - +8.2
+     - 0
+     - 0 router violations (12 passes, 1 h 05 min); sign-off drc, lvs and routing pass
+     - 49,174 cells, taps and fill aside
+     - ``top_eco_timing.rst``, ``signoff_top_summary.txt``
 
 Function and loop records:
 

@@ -30,16 +30,16 @@ rru_bank-eco,timed_endpoints,24070
 rru_bank-eco,wire_length_um,247291
 rru_top,bench_header_latency_cycles,11
 rru_top,bench_rsp_beats_per_kcycle,1000
-rru_top,cell_area_um2,6843.55
+rru_top,cell_area_um2,6847.12
 rru_top,core_area_um2,85996.3
 rru_top,die_area_um2,87344.7
 rru_top,excepted_endpoints,1708
 rru_top,exceptions,14
-rru_top,hold_slack_ns,0.00418
+rru_top,hold_slack_ns,0.00816
 rru_top,max_delays_ns,1.111
 rru_top,period_ns,1.111
-rru_top,power_mw,343.385
-rru_top,setup_slack_ns,-0.048107
+rru_top,power_mw,343.407
+rru_top,setup_slack_ns,0.011851
 rru_top,synth_cells,31419
 rru_top,timed_endpoints,42658
-rru_top,wire_length_um,964407
+rru_top,wire_length_um,964701

@@ -278,3 +278,118 @@ in the round's own view, and hold +4.2 ps at FF. It also found 12 pins over
 the slew limit (0.350 ns at ``_34373_/A`` and ``hold25278/Y``), on nets of the
 timing round's hold buffers, which the round before it could not see. Both
 stay open. The difference in setup between the two views was not analysed.
+
+The timing round run again (top-final-11)
+-----------------------------------------
+
+Why the round's own view read -4.7 ps where sign-off read -48.1 ps: the port
+budgets count from the mean clock arrival at the registers, which the SDC
+measures through ``at_mean_arrival`` at the moment it is read, and picks the
+register nearest that mean as the budgets' reference pin. The round read the
+SDC before the SPEF, so the arrivals it measured had no wires. With the same
+database, SDC and SPEF in one OpenSTA session of our own
+(``build/diag7/cmp.tcl``, not committed), the two orders give:
+
+.. code-block:: text
+
+   SDC before SPEF (the round):  reference u_retire.done[106]_reg/CLK  495.03 ps at SS, cpl_ready to cpl_data[1]_reg +31.5 ps
+   SDC after SPEF (sign-off):    reference return_data[1146]_reg/CLK   574.7 ps at SS,  cpl_ready to cpl_data[1]_reg -48.1 ps
+
+Reading sign-off's own SPEF in place of ours changed nothing (-4.7 ps again),
+so the extraction was not the cause. With the reference 80 ps early, every
+input budget was 80 ps looser and every output budget 80 ps tighter than
+sign-off's, at SS; the repair closed the inputs against the wrong edge and put
+its hold buffer ``hold26641`` (127 ps) on ``cpl_ready``.
+
+``flow/lib/eco_timing.tcl`` now reads the SPEF, then the SDC, then the SPEF
+again (a load that the SDC sets after the wires is timed wrongly until they
+are read again, ``signoff help timing``), both at the start and after its own
+extraction. ``flow/rru_top/eco.tcl`` does the same. With that order alone the
+round's first figure on top-final-10's database was -47.5 ps at SS, against
+sign-off's -48.1 ps.
+
+The round now also does two things that top-final-10 showed to be missing:
+
+* Bank inputs as flat timing finds them. Before the round, flat timing of the
+  database it starts from writes the setup slack of every bank input under
+  150 ps (``scripts/flat_sta.tcl`` with ``BANK_INPUT_SLACK``, make target
+  ``bank-input-slack-top-run``). Where flat timing is later than the view at
+  a pin, the view's setup value at SS is raised by the difference for the
+  repair, and put back before the round's final report. On top-final-10, 756
+  bank inputs were raised, by up to 120.2 ps, and the view then read the flat
+  worst slack exactly (-84.4 ps at ``u_bank3/rsp_tag[6]``). The difference is
+  mostly the slew that the top delivers into the bank's input hold buffers
+  (run record Bank abstract against flat timing).
+* Hold buffer outputs. The twelve pins over the slew limit were the outputs
+  of six hold buffers 35 to 50 um from their one load. After the repair, a
+  hold buffer net with a slew over 0.26 ns in the extraction, or a new one
+  with a load over 20 um away once legalised, gets a BUFx2 beside the hold
+  buffer to drive the wire, where the hold buffer's output has at least 60 ps
+  of setup slack.
+
+The round on top-final-10's database, at 8 threads (``make THREADS=8
+eco-timing-top-run`` after ``make bank-input-slack-top-run``):
+
+.. code-block:: text
+
+   routed, before the timing ECO ss: setup WNS -47.5 ps TNS -282.4 ps, hold WNS 29.9 ps TNS 0.0 ps
+   routed, before the timing ECO ff: setup WNS 192.1 ps TNS 0.0 ps, hold WNS 4.2 ps TNS 0.0 ps
+   eco timing: 756 bank inputs raised to flat timing, by up to 120.2 ps
+   with the bank inputs as flat timing finds them ss: setup WNS -84.4 ps TNS -896.0 ps, hold WNS 29.9 ps TNS 0.0 ps
+   [INFO RSZ-0051] Resized 57 instances: 4 up, 0 up match, 0 down, 53 VT
+   [INFO RSZ-0032] Inserted 6 hold buffers.
+   after the timing ECO's repair ss: setup WNS 10.1 ps TNS 0.0 ps, hold WNS 29.9 ps TNS 0.0 ps
+   after the timing ECO's repair ff: setup WNS 192.1 ps TNS 0.0 ps, hold WNS 10.4 ps TNS 0.0 ps
+   eco timing: 39 hold buffer nets driven by a BUFx2, 0 left for want of setup slack
+   eco timing: 45 cells added, 10 resized or moved, 42 VT swaps in place
+   eco timing: 250 nets rerouted, 90 with other pins, 21 on changed cells, 139 cut on a pin
+
+The round's detailed route took 12 passes and 1 h 05 min at 8 threads
+(2,647, 414, 284, 175, 173, 112, 89, 89, 59, 59, 23, 0 violations), with a
+peak of 27.3 GB; the antenna check found nothing, and the legaliser moved no
+cell by more than 3.5 um. After extraction:
+
+.. code-block:: text
+
+   final, after the routed ECO (timing) ss: setup WNS 11.9 ps TNS 0.0 ps, hold WNS 29.9 ps TNS 0.0 ps
+   final, after the routed ECO (timing) ff: setup WNS 192.4 ps TNS 0.0 ps, hold WNS 8.2 ps TNS 0.0 ps
+   final, after the routed ECO (timing): 49174 cells, taps and fill aside
+
+This database is top-final-11. Sign-off of it (``signoff run
+signoff/rru_top.toml --record``) read setup +11.9 ps at SS and hold +8.2 ps at
+FF, no pin over the slew limit, and failed only on the pending rows of setup
+and slew, which had nothing left to fail under and were removed. Our own
+checks on the same data:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - top-final-10
+     - top-final-11
+   * - flat timing, setup at SS / hold at FF (``make flat-sta``)
+     - -84.4 ps (90 endpoints) / +2.1 ps
+     - +11.3 ps / +2.0 ps, FLAT_STA PASS
+   * - boundary skew, worst bank (``make check-boundary``)
+     - ``u_bank2`` +42.8 ps at FF
+     - ``u_bank2`` +43.2 ps at FF, within 50; view insertion 0.0 ps from the bank
+   * - SLVT share, top / unit (``make check-vt``)
+     - 0.45% / 0.18%
+     - 0.55% / 0.21%
+   * - scan shift (``make scan-shift-top``)
+     - pass
+     - SCAN SHIFT PASS, 8 chains of 3,762 to 3,766 flops
+   * - four-state reset, gate level
+     - pass
+     - FOUR_STATE PASS
+   * - IR sum (``make ir-sum``)
+     - 2.345% VDD, 2.474% VSS
+     - 2.345% VDD, 2.474% VSS
+
+How top-final-11 was made, and what a rebuild does: it is top-final-10's
+database with the timing round run once more under the changed script, by
+its phony target. The make state (``build/.hash``) was brought to the new
+scripts before the round, so make takes the database as current. A clean
+``make final-top`` runs the changed timing round once, on the balance round's
+output, instead of the old round followed by the new one, so its database
+will differ from top-final-11's. That rebuild has not been run.

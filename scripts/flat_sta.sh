@@ -112,7 +112,7 @@ for run in "${runs[@]}"; do
     # SPEF reader warnings mean names that do not match the netlists.
     spef_warnings=$(grep -cE '^Warning 16(4[5-9]|5[0-7]):' "$OUT/$run/sta.log")
     [ "$spef_warnings" -eq 0 ] || reasons+=("$run: spef: $spef_warnings reader warnings for names not in the netlists")
-    unknown=$(grep -vE '^(corner|mode|liberty|bank_instances|black_boxes|cells_without_pins|spef|mean_arrival|reference|unannotated|unannotated_drivers|partial_drivers|drivers_without_loads|drivers_lacking_parasitics|(setup|hold)_(wns|tns|violations)|unconstrained_endpoints|unclocked_register_pins|fail|done)( |$)' "$results")
+    unknown=$(grep -vE '^(corner|mode|liberty|bank_instances|black_boxes|cells_without_pins|spef|mean_arrival|reference|unannotated|unannotated_drivers|partial_drivers|drivers_without_loads|drivers_lacking_parasitics|(setup|hold)_(wns|tns|violations)|unconstrained_endpoints|unclocked_register_pins|bank_inputs_listed|fail|done)( |$)' "$results")
     [ -z "$unknown" ] || reasons+=("$run: unparsed result line: $(head -1 <<< "$unknown")")
 
     declare -A value=()

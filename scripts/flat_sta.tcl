@@ -275,6 +275,42 @@ foreach error [sta::check_timing_cmd 0 0 0 1 0 0 0] {
 }
 result unclocked_register_pins $unclocked
 
+# Setup slack at each bank input, for the top's routed timing round
+# (flow/lib/eco_timing.tcl): the worst slack among the bank's own loads of the
+# port's net, at every bank input under 150 ps. A file is written only when
+# asked for, and only from the functional mode at SS.
+if {[info exists ::env(BANK_INPUT_SLACK)] && $mode eq "func" && $corner eq "ss"} {
+    set listing [open $::env(BANK_INPUT_SLACK).new w]
+    puts $listing "# flat setup slack (ps) of bank inputs under 150 ps, $corner, [file tail $sdc]; written by scripts/flat_sta.tcl"
+    set listed 0
+    foreach instance $bank_instances {
+        foreach pin [get_pins $instance/*] {
+            if {[get_property $pin direction] ne "input"} {
+                continue
+            }
+            set worst ""
+            set pins [$pin connected_pin_iterator]
+            while {[$pins has_next]} {
+                set other [$pins next]
+                if {[$other is_leaf] && [$other is_load] && [string match $instance/* [get_full_name $other]]} {
+                    set slack [get_property $other slack_max]
+                    if {$worst eq "" || $slack < $worst} {
+                        set worst $slack
+                    }
+                }
+            }
+            $pins finish
+            if {$worst ne "" && $worst < 150} {
+                puts $listing [format "%s %.1f" [get_full_name $pin] $worst]
+                incr listed
+            }
+        }
+    }
+    close $listing
+    file rename -force $::env(BANK_INPUT_SLACK).new $::env(BANK_INPUT_SLACK)
+    result bank_inputs_listed $listed
+}
+
 # worst five paths of each check
 set options {-format full_clock_expanded -fields {slew cap fanout} -digits 1}
 sta::parse_report_path_options flat_sta options full_clock_expanded 0

@@ -57,13 +57,18 @@ if {$differences} {
 puts "top eco: the ECO bank has the base bank's outline and all [dict size $base_pins] pins"
 
 # the base top, timed with the ECO bank's views
+# The SDC measures the mean clock arrival for the port budgets when it is
+# read, so it comes after the wires, which are read again after it for the
+# loads that it sets (flow/lib/eco_timing.tcl).
 set ::clock_tree_built 1
-read_sdc $sdc_func
 source $platform/setRC.tcl
 foreach corner $corners {
     read_spef -corner $corner $::env(BASE_BUILD)/6_final.spef
 }
-set_case_analysis 0 [get_ports scan_en]
+read_sdc $sdc_func
+foreach corner $corners {
+    read_spef -corner $corner $::env(BASE_BUILD)/6_final.spef
+}
 report_figures "base top with the ECO bank"
 report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded > $build/6_eco_start_timing.rpt
 report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_expanded >> $build/6_eco_start_timing.rpt
