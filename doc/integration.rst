@@ -70,7 +70,10 @@ Some points need care when the views are read into the chip:
   on paths into a bank whose input is slow. Flat timing, with the bank's
   netlist and SPEF read under every bank instance (``make flat-sta``), therefore
   governs (run record Bank abstract against flat timing, section Which figure
-  governs).
+  governs). The unit's own routed timing round raises the view's setup value
+  at every bank input to what flat timing finds before it repairs (run record
+  Timing ECO on the routed top, section top-final-11); a chip session that
+  times the unit over the bank views should do the same or time it flat.
 
 Outline
 -------
@@ -274,9 +277,9 @@ section Clocks). The chip delivers ``clk`` to the pin and only has to balance
 against the unit's insertion delay. At placement the mean arrival at the top's
 ungated flops was 533.6 ps at SS (top-cts-9, the design plan, section Clocks).
 That is an estimate before routing. On the routed top, sign-off put the mean
-arrival at the 1,651 port registers of ``clk`` at 539.5 ps at SS, 417.8 ps at
-TT and 348.9 ps at FF, with every port register within 43.8 ps of it
-(top-final-10).
+arrival at the 1,651 port registers of ``clk`` at 539.7 ps at SS, 418.0 ps at
+TT and 349.1 ps at FF, with every port register within 43.9 ps of it
+(top-final-11).
 
 Port budgets
 ------------
@@ -457,8 +460,9 @@ ECO bank's views.
 
 The ECO top is the routed base top. Its netlist and layout start from the
 base's and take the ECO bank's views and stream. The base's final slew fix and
-routed timing ECO are run again against the ECO bank's views, and they may
-resize or add a few cells. The top's ECO sign-off keeps the base top's logic,
+routed timing ECO are run again against the ECO bank's views; they added six
+buffers, four of them hold buffers, and moved or resized nothing (run record
+Top functional ECO). The top's ECO sign-off keeps the base top's logic,
 clock tree, pins, pin order and outline, and allows at most 2% of the base
 top's cells to be added or moved.
 
@@ -470,8 +474,10 @@ that is laid out for one can take the other by exchanging the views of
 Sign-off state
 --------------
 
-The bank is signed off. The top's whole sign-off is still open, and the ECO
-revision's layout has not been signed off either. The state of each and its
-figures are given in the README's table of targets and results, and the open
-items are listed in ``signoff/pending``. Timing, IR drop and clock skew figures
-of the top should be taken from there, not from this guide.
+Every level of both revisions is signed off on the databases that the views
+come from: ``SIGNOFF PASS`` for ``rru_bank``, ``rru_top``, ``rru_bank-eco`` and
+``rru_top-eco``, at 865cf2c, and our own checks pass on both revisions. The
+figures are in the README's table of targets and results. Timing, IR drop and
+clock skew figures of the unit should be taken from there, not from this
+guide. ``signoff/pending`` lists what is not done: the rebuild of both
+revisions from a clean checkout in one command.

@@ -28,16 +28,18 @@ eco_top_base = $(addprefix $(HASHES)/eco_top_base/,$(addsuffix .sha,$(1)))
 
 # The base's wires and parasitics are the start. The bank check and the
 # timing with the ECO views come first, then the base's final steps: the slew
-# fix and the routed timing ECO, which write 6_final in place.
+# fix and the routed timing ECO, which write 6_final in place. The first step
+# writes the database, so a later step that fails deletes it again: left
+# behind, it would pass for a finished stage.
 $(ECO_TOP_BUILD)/6_final.odb: $(call eco_top_base,6_final.odb 6_final.spef) \
 	    $(call hashed,$(ECO_BANK_VIEWS) $(TOP_SETTINGS) flow/lib/report.tcl flow/rru_top/eco.tcl flow/lib/eco_slew.tcl flow/lib/eco_timing.tcl scripts/flat_sta.tcl scripts/flat_sta.sh $(TOP_CLOCK))
 	@mkdir -p $(@D)
 	cp $(TOP_BUILD)/6_final.spef $(ECO_TOP_BUILD)/6_final.spef
 	cp $(TOP_BUILD)/6_final.v $(ECO_TOP_BUILD)/6_final.v
-	BASE_BUILD=$(TOP_BUILD) $(call ECO_TOP_STAGE,6_eco_start,flow/rru_top/eco.tcl)
-	$(call ECO_TOP_STAGE,6_eco_slew,flow/lib/eco_slew.tcl)
-	$(MAKE) --no-print-directory TOP_BUILD=$(ECO_TOP_BUILD) BANK_BUILD=$(ECO_BANK_BUILD) bank-input-slack-top-run
-	$(MAKE) --no-print-directory THREADS=8 eco-top-timing-run
+	BASE_BUILD=$(TOP_BUILD) $(call ECO_TOP_STAGE,6_eco_start,flow/rru_top/eco.tcl) && \
+	  $(call ECO_TOP_STAGE,6_eco_slew,flow/lib/eco_slew.tcl) && \
+	  $(MAKE) --no-print-directory TOP_BUILD=$(ECO_TOP_BUILD) BANK_BUILD=$(ECO_BANK_BUILD) bank-input-slack-top-run && \
+	  $(MAKE) --no-print-directory THREADS=8 eco-top-timing-run || { rm -f $@; exit 1; }
 
 .PHONY: eco-top-timing-run
 eco-top-timing-run:

@@ -231,7 +231,7 @@ routing. Figures that rest on the SRAMs' typical-only Liberty are estimates.
      - ``top_clock.rst``, ``top_eco_timing.rst``, ``signoff_top_summary.txt``
    * - top-final-11
      - ``rru_top``
-     - 20730c5, this record's commit
+     - 20730c5, 865cf2c
      - top-final-10's database with the timing round run again: SDC read after the SPEF, bank inputs raised to flat timing, hold buffer nets driven; GDS, whole sign-off and own checks
      - +11.9
      - 0
@@ -240,6 +240,17 @@ routing. Figures that rest on the SRAMs' typical-only Liberty are estimates.
      - 0 router violations (12 passes, 1 h 05 min); sign-off drc, lvs and routing pass
      - 49,174 cells, taps and fill aside
      - ``top_eco_timing.rst``, ``signoff_top_summary.txt``
+   * - top-eco
+     - ``rru_top`` (ECO)
+     - ECO RTL (``eco/``), 865cf2c
+     - ``make eco-top`` on top-final-11 with the ECO bank: bank check, slew fix, flat listing, timing round, GDS; sign-off SIGNOFF PASS and own checks
+     - +10.5
+     - 0
+     - +9.7
+     - 0
+     - 0 router violations (7 passes, 34 min); sign-off drc, lvs, routing and frozen pass
+     - 49,180 cells; 6 added, 0 moved (0.01%)
+     - ``top_eco.rst``, ``signoff_top_eco_summary.txt``
 
 Function and loop records:
 

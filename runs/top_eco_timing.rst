@@ -358,7 +358,9 @@ cell by more than 3.5 um. After extraction:
 This database is top-final-11. Sign-off of it (``signoff run
 signoff/rru_top.toml --record``) read setup +11.9 ps at SS and hold +8.2 ps at
 FF, no pin over the slew limit, and failed only on the pending rows of setup
-and slew, which had nothing left to fail under and were removed. Our own
+and slew, which had nothing left to fail under and were removed. Run again
+without them, it ended ``SIGNOFF PASS rru_top: 30 passed``
+(``runs/signoff_top_summary.txt``). Our own
 checks on the same data:
 
 .. list-table::

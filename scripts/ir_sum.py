@@ -30,8 +30,10 @@ def worst_drops(path, level):
         report = json.loads(path.read_text())
     except json.JSONDecodeError as error:
         raise Missing(f"{level}: {path} is not JSON ({error})")
-    if report.get("name") != level:
-        raise Missing(f"{level}: {path} is the report of {report.get('name')!r}")
+    # The design's top, not the run's name: the ECO revision's runs are named
+    # rru_bank-eco and rru_top-eco.
+    if report.get("top") != level:
+        raise Missing(f"{level}: {path} is the report of {report.get('name')!r}, whose top is {report.get('top')!r}")
     if "ir" in report.get("not_run", []):
         raise Missing(f"{level}: {path} comes from a run without the ir check")
     check = report.get("checks", {}).get("ir")

@@ -63,7 +63,8 @@ expect_fail vt_missing "database .* not found" env DATABASES="$out/missing.odb" 
 report() {
   python3 - "$@" <<'EOF'
 import json, sys
-path, level, vdd, vss = sys.argv[1:5]
+path, name, vdd, vss = sys.argv[1:5]
+level = name.removesuffix("-eco")
 items = []
 for rail, value in (("VDD", vdd), ("VSS", vss)):
     if value == "error":
@@ -71,7 +72,7 @@ for rail, value in (("VDD", vdd), ("VSS", vss)):
     elif value != "none":
         items.append({"name": f"drop/{rail}", "status": "pass", "text": f"{value} % (at most 5), 4.1 mV at u_cell (10, 20)"})
 inputs = {sys.argv[5]: "0" * 64} if len(sys.argv) > 5 else {}
-json.dump({"name": level, "not_run": [], "checks": {"ir": {"status": "pass", "items": items}}, "inputs": inputs}, open(path, "w"))
+json.dump({"name": name, "top": level, "not_run": [], "checks": {"ir": {"status": "pass", "items": items}}, "inputs": inputs}, open(path, "w"))
 EOF
 }
 report "$out/bank_good.json" rru_bank 0.61 0.55
@@ -81,7 +82,10 @@ report "$out/bank_over_share.json" rru_bank 0.61 1.1
 report "$out/top_no_vss.json" rru_top 1.72 error
 echo "not the layout the report was made on" > "$out/stale.odb"
 report "$out/top_stale.json" rru_top 1.72 1.64 "$out/stale.odb"
+report "$out/top_eco_good.json" rru_top-eco 1.72 1.64
 expect_pass ir_good python3 scripts/ir_sum.py --bank "$out/bank_good.json" --top "$out/top_good.json"
+expect_pass ir_eco_good python3 scripts/ir_sum.py --bank "$out/bank_good.json" --top "$out/top_eco_good.json"
+expect_fail ir_swapped "rru_top: .* whose top is 'rru_bank'" python3 scripts/ir_sum.py --bank "$out/bank_good.json" --top "$out/bank_good.json"
 expect_fail ir_top_high "VDD bank plus top" python3 scripts/ir_sum.py --bank "$out/bank_good.json" --top "$out/top_high.json"
 expect_fail ir_bank_share "VSS rru_bank " python3 scripts/ir_sum.py --bank "$out/bank_over_share.json" --top "$out/top_good.json"
 expect_fail ir_no_vss "rru_top: no drop measured on VSS" python3 scripts/ir_sum.py --bank "$out/bank_good.json" --top "$out/top_no_vss.json"
