@@ -10,14 +10,17 @@ once on a transport error (interface specification, section ECO revision).
 
 ![rru_top routed (top-final-11): four banks in one row, the monitor site in pink, the staging SRAMs at the east edge](runs/rru_top_final.png)
 
-**Status: release 1.0, at the commit that first carries this paragraph. Every
+**Status: release 1.0, which names commit 880bd6b; the commits after it add
+records and documents only. Every
 level of both revisions is signed off on the databases in `build/`:
 `SIGNOFF PASS rru_bank`, `SIGNOFF PASS rru_top`, `SIGNOFF PASS rru_bank-eco`
 and `SIGNOFF PASS rru_top-eco`, each run at 865cf2c on 2026-12-25
 (`runs/signoff_*_summary.txt`), and our own checks (flat timing, bank boundary
-skew, IR sum, scan shift, four-state reset, Vt share, floorplan) pass on the
-same data for both revisions. The hand-off views of both revisions are built by
-`make handoff`. Not done: `make signoff` from a clean checkout, which rebuilds
+skew, IR sum, scan shift, four-state reset, Vt share) pass on the same data
+for both revisions, and the floorplan check on the base. The hand-off views of both revisions are built by
+`make handoff`. `make signoff` on that build, at 880bd6b, ended "signoff:
+every step passed" (`runs/make_signoff_summary.txt`). Not done: `make signoff`
+from a clean checkout, which rebuilds
 every level from RTL; it has not been run as one command, and the base top's
 database of this release (top-final-11) was made by running the final stage's
 timing round once more on top-final-10's database, so a clean rebuild will give
@@ -94,8 +97,8 @@ timing (`runs/bank_abstract.rst`). The ECO top's record is `runs/top_eco.rst`.
 Open, with its row in `signoff/pending`:
 - `make signoff` from a clean checkout. It has not been run as one command:
   the top's route and final stage alone take more than 6 h. `make signoff` was
-  run on the existing build at 865cf2c plus this commit's script fixes
-  (`runs/make_signoff_summary.txt`). top-final-11 is top-final-10's database
+  run on the existing build at 880bd6b, with every stage up to date, and
+  every step passed (`runs/make_signoff_summary.txt`). top-final-11 is top-final-10's database
   with the timing round run once more under its changed script; a clean
   rebuild runs that round once and will give another database, which has not
   been signed off.
@@ -107,6 +110,10 @@ region stopped global placement (GPL-0305); `reset_core` on seeds 3 and 5
 runs in sign-off as an extra bench, which counts for coverage and mutants but
 not for a release; the IR fix over the banks puts a strap over each bank's
 middle, where the solver draws the bank's current (`runs/top_ir.rst`); the
+credit check's branch for a late copy that turns out dropped runs only in its
+self test on an RTL copy, since the RTL places every late copy that comes two
+or more cycles after the repost's header, and so no run on the RTL takes it
+(`tb/plan.rst`, section Known weaknesses); the
 final stage's split round ran at 4 threads (started by hand); the balance
 round decided its SLVT swaps before its own reroute; the bank view's scalar
 setup values are optimistic on slow inputs, and the top's timing round
