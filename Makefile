@@ -40,20 +40,7 @@ ci:
 # of each and our own checks on the final netlists. The bank's views come from
 # its final database, so they are made in a second pass. The ECO revision
 # starts from the base's final databases, and its bank is signed off before
-# its top.
+# its top. Branches that need nothing from each other run side by side
+# (scripts/signoff_all.sh).
 signoff:
-	$(MAKE) final-bank
-	$(MAKE) abstract-bank
-	$(MAKE) final-top feed-points
-	$(MAKE) eco-bank build/eco/rru_bank/rru_bank.json
-	$(MAKE) eco-top build/eco/rru_top/rru_top.json
-	@failed=""; \
-	for step in "$(SIGNOFF) run signoff/rru_bank.toml" "$(SIGNOFF) run signoff/rru_top.toml" \
-	    "$(SIGNOFF) run signoff/rru_bank_eco.toml" "$(SIGNOFF) run signoff/rru_top_eco.toml" \
-	    "$(MAKE) scan-shift-bank" "$(MAKE) scan-shift-top" \
-	    "$(MAKE) four-state NETLISTS='build/rru_top/6_final.v build/rru_bank/6_final.v'" \
-	    "$(MAKE) flat-sta" "$(MAKE) check-boundary" "$(MAKE) check-vt" "$(MAKE) ir-sum" \
-	    "$(MAKE) eco-checks"; do \
-	  echo "== $$step"; eval $$step || failed="$$failed; $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed$$failed"; exit 1; fi; echo "signoff: every step passed"
+	MAKE="$(MAKE)" SIGNOFF="$(SIGNOFF)" bash scripts/signoff_all.sh

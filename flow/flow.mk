@@ -15,18 +15,19 @@ TOP_FILES ?= $(shell tclsh flow/lib/files.tcl rru_top)
 
 # Stages depend on the content of their inputs. Each input has a hash file under
 # build/.hash that is rewritten only when its content changes, so a fresh checkout
-# beside an existing build folder rebuilds nothing that is unchanged.
+# beside an existing build folder rebuilds nothing that is unchanged. A hash file
+# is written beside and renamed, since make signoff runs two makes side by side.
 HASHES := build/.hash
 hashed = $(addprefix $(HASHES)/,$(addsuffix .sha,$(1)))
 
 $(HASHES)/%.sha: % FORCE
 	@mkdir -p $(@D)
-	@sum=$$(sha256sum $< | cut -c1-64); [ "$$(cat $@ 2>/dev/null)" = "$$sum" ] || echo $$sum > $@
+	@sum=$$(sha256sum $< | cut -c1-64); [ "$$(cat $@ 2>/dev/null)" = "$$sum" ] || { echo $$sum > $@.$$$$ && mv $@.$$$$ $@; }
 
 # a file list is an input too
 $(HASHES)/%.list: FORCE
 	@mkdir -p $(@D)
-	@sum=$$(echo '$(LIST)' | sha256sum | cut -c1-64); [ "$$(cat $@ 2>/dev/null)" = "$$sum" ] || echo $$sum > $@
+	@sum=$$(echo '$(LIST)' | sha256sum | cut -c1-64); [ "$$(cat $@ 2>/dev/null)" = "$$sum" ] || { echo $$sum > $@.$$$$ && mv $@.$$$$ $@; }
 
 SESSION := flow/lib/session.tcl
 BLOCK_VIEWS := $(BANK_BUILD)/rru_bank.lef $(foreach corner,ss tt ff,$(BANK_BUILD)/rru_bank_$(corner).lib)
