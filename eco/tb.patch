@@ -68,15 +68,15 @@ diff -ruN a/tb/plan.rst b/tb/plan.rst
  Faults with no visible effect
  -----------------------------
  
-@@ -142,6 +189,8 @@
- * The sign-off bench (the ``bench`` list in the design files) runs ``reset_core``
-   on seed 1 only. The sign-off command takes at most twelve runs and the twelve
-   runs fill them, so seeds 3 and 5 run in ``make -f tb/bench.mk bench`` alone.
+@@ -144,6 +191,8 @@
+   runs fill them, so seeds 3 and 5 run in ``make -f tb/bench.mk bench`` and as
+   an extra bench of the top's sign-off (``signoff/rru_top.toml``), which counts
+   for coverage and mutants but not at a release.
 +* The design files list the twelve base runs, so the sign-off command runs the
 +  four ECO runs only where its configuration names them as an extra bench.
  * The credit check's branch for a late copy that turns out dropped runs only in
-   the self test, on an RTL copy that judges the copy stale. The RTL places every
-   late copy that comes two or more cycles after the repost's header, as the
+   the self test, on an RTL copy that judges the copy stale. The segment and
+   verdict rules have the RTL place every late copy that comes two or more
 diff -ruN a/tb/rru_model.sv b/tb/rru_model.sv
 --- a/tb/rru_model.sv
 +++ b/tb/rru_model.sv

@@ -111,9 +111,9 @@ runs in sign-off as an extra bench, which counts for coverage and mutants but
 not for a release; the IR fix over the banks puts a strap over each bank's
 middle, where the solver draws the bank's current (`runs/top_ir.rst`); the
 credit check's branch for a late copy that turns out dropped runs only in its
-self test on an RTL copy, since the RTL places every late copy that comes two
-or more cycles after the repost's header, and so no run on the RTL takes it
-(`tb/plan.rst`, section Known weaknesses); the
+self test on an RTL copy (in CI as step `credit-self`), since the RTL places
+every late copy that comes two or more cycles after the repost's header, and so
+no run on the RTL can take it (`tb/plan.rst`, section Known weaknesses); the
 final stage's split round ran at 4 threads (started by hand); the balance
 round decided its SLVT swaps before its own reroute; the bank view's scalar
 setup values are optimistic on slow inputs, and the top's timing round
@@ -127,7 +127,7 @@ sign-off; flat hold +2.0 ps at FF in the base, +1.4 ps in the ECO).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks of both levels (lock, design, bench, coverage, mutants), the four-state check with its self test, the bank flow through placement with its checks, early sign-off of both levels, and the floorplan checks with their self test |
+| `make ci` | the test command: function checks of both levels (lock, design, bench, coverage, mutants), the credit check's self test, the ECO patches applied to a copy of the base, the four-state check with its self test, the bank flow through placement with its checks, early sign-off of both levels, and the floorplan checks with their self test |
 | `make signoff` | both revisions of every level from a clean checkout to GDS, every sign-off and our own checks |
 | `make eco-rtl`, `make eco-bench`, `make eco-loop-compare` | the ECO revision's RTL and bench on a patched copy in `build/eco`, its bench runs and loop comparison |
 | `make eco-bank`, `make eco-top` | the ECO revision of each level from the base's final database |
