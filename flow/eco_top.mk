@@ -95,6 +95,7 @@ eco-checks:
 	    "$(MAKE) flat-sta FLAT_TOP_NETLIST=$(ECO_TOP_BUILD)/6_final.v FLAT_TOP_SPEF=$(ECO_TOP_BUILD)/6_final.spef FLAT_BANK_NETLIST=$(ECO_BANK_BUILD)/6_final.v FLAT_BANK_SPEF=$(ECO_BANK_BUILD)/6_final.spef FLAT_STA_OUT=build/flat_sta_eco" \
 	    "TOP_FLOORPLAN=$(TOP_BUILD)/2_floorplan.odb BANK_FLOORPLAN=$(BANK_BUILD)/2_floorplan.odb $(MAKE) check-boundary CHECK_TOP_DB=$(ECO_TOP_BUILD)/6_final.odb CHECK_BANK_DB=$(ECO_BANK_BUILD)/6_final.odb" \
 	    "$(MAKE) check-vt CHECK_TOP_DB=$(ECO_TOP_BUILD)/6_final.odb CHECK_BANK_DB=$(ECO_BANK_BUILD)/6_final.odb" \
+	    "$(MAKE) check-floorplan-final FLOORPLAN_BANK_DB=$(ECO_BANK_BUILD)/6_final.odb FLOORPLAN_TOP_DB=$(ECO_TOP_BUILD)/6_final.odb FLOORPLAN_BANK_VIEWS=$(ECO_BANK_BUILD)" \
 	    "$(MAKE) ir-sum BANK_SIGNOFF=build/signoff/rru_bank-eco/report.json TOP_SIGNOFF=build/signoff/rru_top-eco/report.json"; do \
 	  echo "== $$step"; eval $$step || failed="$$failed; $$step"; \
 	done; \

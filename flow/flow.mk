@@ -247,6 +247,24 @@ check-floorplan-bank-final: $(BANK_BUILD)/6_final.odb
 check-floorplan-top: $(TOP_BUILD)/3_place.odb
 	LEVEL=rru_top BUILD=$(TOP_BUILD) BLOCK_VIEWS=$(BANK_BUILD) DATABASE=$(TOP_BUILD)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
+# Floorplan and scan targets on the final databases of either revision. The
+# databases are no prerequisites, so a missing one fails the check by name.
+FLOORPLAN_BANK_DB ?= $(BANK_BUILD)/6_final.odb
+FLOORPLAN_TOP_DB ?= $(TOP_BUILD)/6_final.odb
+FLOORPLAN_BANK_VIEWS ?= $(BANK_BUILD)
+.PHONY: check-floorplan-final check-floorplan-final-selftest
+check-floorplan-final:
+	LEVEL=rru_bank BUILD=$(BANK_BUILD) DATABASE=$(FLOORPLAN_BANK_DB) FLOORPLAN=$(BANK_BUILD)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
+	LEVEL=rru_top BUILD=$(TOP_BUILD) BLOCK_VIEWS=$(FLOORPLAN_BANK_VIEWS) DATABASE=$(FLOORPLAN_TOP_DB) $(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must fail on a final top with one scan chain cut behind its input.
+check-floorplan-final-selftest:
+	@mkdir -p build/floorplan_selftest
+	DATABASE=$(FLOORPLAN_TOP_DB) OUTPUT=build/floorplan_selftest/scan_chain_cut.odb $(OPENROAD) tests/cases/scan_chain_cut.tcl
+	! LEVEL=rru_top BUILD=$(TOP_BUILD) BLOCK_VIEWS=$(FLOORPLAN_BANK_VIEWS) DATABASE=build/floorplan_selftest/scan_chain_cut.odb \
+	    $(OPENROAD) scripts/check_floorplan.tcl > build/floorplan_selftest/scan_chain_cut.log 2>&1
+	grep '^FAIL scan chains  *7 stitched' build/floorplan_selftest/scan_chain_cut.log
+
 # The check must fail on a bank with a mirrored SRAM, on a top with a cell in
 # the monitor site and on a top with a cell in a bank channel, each for that reason.
 check-floorplan-selftest: $(BANK_BUILD)/3_place.odb $(TOP_BUILD)/3_place.odb

@@ -98,10 +98,10 @@ foreach bterm [$block getBTerms] {
     if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
         continue
     }
-    # through the port buffer and any hold buffers after it
+    # through the port buffer and any buffers or hold delay cells around it
     set net [$bterm getNet]
     set loads [$net getITerms]
-    while {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    while {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
         set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
         set loads [$net getITerms]
         set loads [lmap iterm $loads {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]

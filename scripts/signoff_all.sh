@@ -75,6 +75,7 @@ step four-state "$MAKE four-state NETLISTS='build/rru_top/6_final.v build/rru_ba
 step flat-sta "$MAKE flat-sta"
 step check-boundary "$MAKE check-boundary"
 step check-vt "$MAKE check-vt"
+step check-floorplan "$MAKE check-floorplan-final"
 step ir-sum "$MAKE ir-sum"
 wait $eco_pid
 

@@ -16,8 +16,8 @@ level of both revisions is signed off on the databases in `build/`:
 `SIGNOFF PASS rru_bank`, `SIGNOFF PASS rru_top`, `SIGNOFF PASS rru_bank-eco`
 and `SIGNOFF PASS rru_top-eco`, each run at 865cf2c on 2026-12-25
 (`runs/signoff_*_summary.txt`), and our own checks (flat timing, bank boundary
-skew, IR sum, scan shift, four-state reset, Vt share) pass on the same data
-for both revisions, and the floorplan check on the base. The hand-off views of both revisions are built by
+skew, IR sum, scan shift, four-state reset, Vt share, floorplan) pass on the
+same data for both revisions. The hand-off views of both revisions are built by
 `make handoff`. `make signoff` on that build, at 880bd6b, ended "signoff:
 every step passed" (`runs/make_signoff_summary.txt`). Not done: `make signoff`
 from a clean checkout, which rebuilds
@@ -48,7 +48,7 @@ Every sign-off figure is from the runs at 865cf2c on 2026-12-25.
 | Scan shift (own check) | every chain | 8 chains of 3,762 to 3,766 flops through the top and banks | 8 chains of 3,762 to 3,770 flops, and the ECO bank alone 8 chains of 679 to 681, the three new flops per bank included | `make scan-shift-top`, `make eco-checks` |
 | Four-state reset, gate level (own check) | pass | FOUR_STATE PASS | FOUR_STATE PASS | as above |
 | SLVT share (own check) | at most 25% of cells | bank 0.06%, top 0.55%, unit 0.21% | bank 0.47%, top 0.55%, unit 0.49% | `make check-vt` |
-| Floorplan (own check) | the plan's targets | bank final and top placement meet all | not run on the ECO (same outline and placement) | `make check-floorplan-top check-floorplan-bank-final` |
+| Floorplan (own check) | the plan's targets | bank and top final databases meet all | bank and top final databases meet all | `make check-floorplan-final` (`runs/floorplan_final.txt`) |
 | ECO size | at most 2% of each level's cells added or moved | | bank 243 of 27,174 (0.89%), top 6 of 49,174 (0.01%) | `runs/bank_eco.rst`, `runs/top_eco.rst` |
 | Top routing | no violation | 0 router violations | 0 router violations | `runs/top_eco_timing.rst`, `runs/top_eco.rst` |
 | RTL against netlist, equivalence | pass | both pass | both pass | sign-off `rtl`, `equiv` |
@@ -119,8 +119,7 @@ round decided its SLVT swaps before its own reroute; the bank view's scalar
 setup values are optimistic on slow inputs, and the top's timing round
 corrects them from a flat run of the database it starts from, so the raised
 values are those of the slews before the round (pessimistic where the round
-sharpened a slew); the floorplan check of the top runs on its placement
-database only; the top's margins are thin (+11.9 ps setup, +8.2 ps hold at
+sharpened a slew); the top's margins are thin (+11.9 ps setup, +8.2 ps hold at
 sign-off; flat hold +2.0 ps at FF in the base, +1.4 ps in the ECO).
 
 ## Use
@@ -139,6 +138,7 @@ sign-off; flat hold +2.0 ps at FF in the base, +1.4 ps in the ECO).
 | `make four-state` | four-state reset simulation (`NETLISTS=` for gate level) |
 | `make flat-sta` | flat timing of both levels' final netlists and SPEF at SS and FF in both modes |
 | `make check-boundary check-vt ir-sum` | boundary skew and insertion, Vt share, IR drop of both levels |
+| `make check-floorplan-final` | floorplan and scan targets on both levels' final databases |
 | `make -f tb/bench.mk bench` | the testbench on the RTL, with `reset_core` on seeds 3 and 5 as well |
 | `make -f tb/bench.mk bench-selftest` | the credit check's self test on two bad RTL copies |
 | `scripts/loop_compare.sh` | every bench run on both loop versions, compared at every output |
