@@ -1,6 +1,8 @@
 # Valerian-RRU: RTL, bench, models, flow and sign-off
 
 SHELL := /bin/bash
+# a recipe that fails leaves no target that would pass for a finished stage
+.DELETE_ON_ERROR:
 .DEFAULT_GOAL := help
 
 SIGNOFF ?= signoff
