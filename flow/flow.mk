@@ -164,16 +164,19 @@ route-top-run:
 # repair, the split of slow data nets, the bank clock balance and the timing
 # repair, each of which rewrites 6_final in place (runs/top_eco_timing.rst), at
 # eight threads for its route. The timing repair reads the bank inputs' setup
-# slack from flat timing of the database it starts from. The stage takes
-# about four hours, so each finished round is kept under rounds/, and a stage
-# stopped part way resumes at its round for the same inputs (flow/lib/rounds.sh).
+# slack from flat timing of the database it starts from. On a fresh route it
+# has the hold repair of the whole top to do, and where its extracted figures
+# still miss, a second timing round starts from them. The stage takes four to
+# six hours, so each finished round is kept under rounds/, and a stage stopped
+# part way resumes at its round for the same inputs (flow/lib/rounds.sh).
 $(TOP_BUILD)/6_final.odb: $(call hashed,$(TOP_BUILD)/5_2_route.odb $(TOP_SETTINGS) flow/lib/report.tcl flow/lib/final.tcl flow/lib/eco_slew.tcl flow/lib/eco_timing.tcl flow/rru_top/eco_clock.tcl flow/rru_top/eco_split.tcl flow/rru_top/eco_balance.tcl scripts/flat_sta.tcl scripts/flat_sta.sh $(TOP_CLOCK))
 	bash flow/lib/rounds.sh begin $(TOP_BUILD) $$(cat $^ | sha256sum | cut -c1-64)
 	bash flow/lib/rounds.sh run $(TOP_BUILD) slew '$(call TOP_STAGE,6_final,final) && $(call TOP_STAGE,6_eco_slew,eco_slew)'
 	bash flow/lib/rounds.sh run $(TOP_BUILD) clock '$(MAKE) --no-print-directory THREADS=8 TOP_BUILD=$(TOP_BUILD) eco-clock-top-run'
 	bash flow/lib/rounds.sh run $(TOP_BUILD) split '$(MAKE) --no-print-directory THREADS=8 TOP_BUILD=$(TOP_BUILD) eco-split-top-run'
 	bash flow/lib/rounds.sh run $(TOP_BUILD) balance '$(MAKE) --no-print-directory THREADS=8 TOP_BUILD=$(TOP_BUILD) eco-balance-top-run'
-	bash flow/lib/rounds.sh run $(TOP_BUILD) timing '$(MAKE) --no-print-directory TOP_BUILD=$(TOP_BUILD) bank-input-slack-top-run && $(MAKE) --no-print-directory THREADS=8 TOP_BUILD=$(TOP_BUILD) eco-timing-top-run'
+	bash flow/lib/rounds.sh run $(TOP_BUILD) timing '$(MAKE) --no-print-directory TOP_BUILD=$(TOP_BUILD) bank-input-slack-top-run && $(MAKE) --no-print-directory THREADS=8 TOP_BUILD=$(TOP_BUILD) eco-timing-top-run && cp $(TOP_BUILD)/6_eco_timing.log $(TOP_BUILD)/6_eco_timing_1.log && cp $(TOP_BUILD)/6_eco_timing.rpt $(TOP_BUILD)/6_eco_timing_1.rpt'
+	bash flow/lib/rounds.sh run $(TOP_BUILD) timing2 'if bash flow/lib/round_met.sh $(TOP_BUILD)/6_eco_timing_1.log; then echo "rounds: the timing round met setup and hold, no second one"; else $(MAKE) --no-print-directory TOP_BUILD=$(TOP_BUILD) bank-input-slack-top-run && $(MAKE) --no-print-directory THREADS=8 TOP_BUILD=$(TOP_BUILD) eco-timing-top-run; fi'
 
 # each of the first three rounds alone, on the final database as it stands
 .PHONY: eco-clock-top-run eco-split-top-run eco-balance-top-run
