@@ -127,7 +127,7 @@ sign-off; flat hold +2.0 ps at FF in the base, +1.4 ps in the ECO).
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: function checks of both levels (lock, design, bench, coverage, mutants), the credit check's self test, the ECO patches applied to a copy of the base, the four-state check with its self test, the bank flow through placement with its checks, early sign-off of both levels, and the floorplan checks with their self test |
-| `make signoff` | both revisions of every level from a clean checkout to GDS, every sign-off and our own checks |
+| `make signoff` | both revisions of every level from a clean checkout to GDS, every sign-off and our own checks, with the ECO bank beside the base top and the base top's checks beside the ECO top; one log a step in `build/logs/signoff`; a stopped top final stage resumes at its round |
 | `make eco-rtl`, `make eco-bench`, `make eco-loop-compare` | the ECO revision's RTL and bench on a patched copy in `build/eco`, its bench runs and loop comparison |
 | `make eco-bank`, `make eco-top` | the ECO revision of each level from the base's final database |
 | `make eco-checks` | our own checks on the ECO revision |
