@@ -480,4 +480,6 @@ come from: ``SIGNOFF PASS`` for ``rru_bank``, ``rru_top``, ``rru_bank-eco`` and
 figures are in the README's table of targets and results. Timing, IR drop and
 clock skew figures of the unit should be taken from there, not from this
 guide. ``signoff/pending`` lists what is not done: the rebuild of both
-revisions from a clean checkout in one command.
+revisions from a clean checkout in one command to its end. A first such run
+rebuilt both banks and the top up to its detailed route equal to the databases
+that the views come from, and stopped in the top's final stage.

@@ -251,6 +251,17 @@ routing. Figures that rest on the SRAMs' typical-only Liberty are estimates.
      - 0 router violations (7 passes, 34 min); sign-off drc, lvs, routing and frozen pass
      - 49,180 cells; 6 added, 0 moved (0.01%)
      - ``top_eco.rst``, ``signoff_top_eco_summary.txt``
+   * - clean-1
+     - ``rru_bank``, ECO bank, ``rru_top``
+     - 20730c5, 6b4a2e0
+     - make signoff from a clean checkout: bank and ECO bank equal to bank-route-4 and the ECO bank, SIGNOFF PASS for both; top equal to the release through detailed route, then the slew, clock, split and balance rounds; stopped in the timing round's detailed route
+     - -69.2 (top, before the timing round; +10.0 in the round's view after its repair)
+     - -1,702.8
+     - -75.6 at FF before the timing round
+     - 0
+     - 0 router violations through the balance round
+     - top 47,141 cells before the timing round, 48,486 after its repair
+     - ``clean_rebuild.rst``
 
 Function and loop records:
 

@@ -10,8 +10,7 @@ once on a transport error (interface specification, section ECO revision).
 
 ![rru_top routed (top-final-11): four banks in one row, the monitor site in pink, the staging SRAMs at the east edge](runs/rru_top_final.png)
 
-**Status: release 1.0, which names commit 880bd6b; the commits after it add
-records and documents only. Every
+**Status: release 1.0, which names commit 880bd6b. Every
 level of both revisions is signed off on the databases in `build/`:
 `SIGNOFF PASS rru_bank`, `SIGNOFF PASS rru_top`, `SIGNOFF PASS rru_bank-eco`
 and `SIGNOFF PASS rru_top-eco`, each run at 865cf2c on 2026-12-25
@@ -20,12 +19,14 @@ skew, IR sum, scan shift, four-state reset, Vt share, floorplan) pass on the
 same data for both revisions. The hand-off views of both revisions are built by
 `make handoff`. `make signoff` on that build, at 880bd6b, ended "signoff:
 every step passed" (`runs/make_signoff_summary.txt`). Not done: `make signoff`
-from a clean checkout, which rebuilds
-every level from RTL; it has not been run as one command, and the base top's
-database of this release (top-final-11) was made by running the final stage's
-timing round once more on top-final-10's database, so a clean rebuild will give
-a database that differs from it (`runs/top_eco_timing.rst`, section
-top-final-11). `signoff/pending` lists that row.**
+from a clean checkout to its end. Its first run (clean-1,
+`runs/clean_rebuild.rst`) rebuilt bank-route-4, the ECO bank and the top up to
+its detailed route byte for byte equal to this release's databases, and
+signed off both banks again (`SIGNOFF PASS rru_bank`, `SIGNOFF PASS
+rru_bank-eco`). It stopped in the top's timing round, which resumes from the
+kept rounds. The base top of this release (top-final-11) was made by running
+that round once more on top-final-10's database, so the rebuilt top will differ
+from it and has still to be signed off. `signoff/pending` lists that row.**
 
 ## Targets and results
 
@@ -95,13 +96,19 @@ flat timing items (`runs/top_eco_timing.rst`), and the abstract against flat
 timing (`runs/bank_abstract.rst`). The ECO top's record is `runs/top_eco.rst`.
 
 Open, with its row in `signoff/pending`:
-- `make signoff` from a clean checkout. It has not been run as one command:
-  the top's route and final stage alone take more than 6 h. `make signoff` was
-  run on the existing build at 880bd6b, with every stage up to date, and
-  every step passed (`runs/make_signoff_summary.txt`). top-final-11 is top-final-10's database
-  with the timing round run once more under its changed script; a clean
-  rebuild runs that round once and will give another database, which has not
-  been signed off.
+- `make signoff` from a clean checkout to its end. Run clean-1 (commit
+  6b4a2e0, `runs/clean_rebuild.rst`) rebuilt the bank, the ECO bank and the top
+  through its detailed route equal to the release build, passed both bank
+  sign-offs and the bank scan shift, and finished the top final stage's slew,
+  clock, split and balance rounds. It was stopped in the timing round. The same
+  command resumes it there, followed by the ECO top, the top sign-offs and the
+  own checks. Until then the release databases remain those of 880bd6b, whose
+  base top (top-final-11) no single make command reproduces.
+
+Fixed at 771e214: from 37309eb on, `eco/tb.patch` did not apply (hunk 2, in a
+section of the test plan that 37309eb had edited), so a clean `make signoff`
+there would have stopped at the ECO bank's sign-off description. The patch is
+rebased, and CI now applies both ECO patches (step `eco-patch`).
 
 Known weaknesses: mutant survivors (the bank's post-stage valid without its
 reset, `held_psn[0]` stuck at 0, a segment-table address constant in two
