@@ -218,6 +218,7 @@ $(TOP_BUILD)/klayout.lyt: $(ASAP7)/KLayout/asap7.lyt $(BANK_BUILD)/rru_bank.lef
 	    $(ASAP7)/lef/fakeregfile_128x64.lef $(ASAP7)/lef/fakeregfile_64x64.lef $(BANK_BUILD)/rru_bank.lef
 
 $(TOP_BUILD)/6_final.gds: $(call hashed,$(TOP_BUILD)/6_final.def $(BANK_BUILD)/6_final.gds) $(TOP_BUILD)/klayout.lyt
+	bash flow/lib/rounds.sh check $(TOP_BUILD) timing2
 	GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=rru_top -rd in_def=$$(realpath $(TOP_BUILD))/6_final.def \
 	    -rd in_files="$(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $$(realpath $(BANK_BUILD))/6_final.gds" \
 	    -rd seal_file="" -rd layer_map="" -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd out_file=$(@D)/6_final.new.gds \

@@ -3,6 +3,7 @@
 # has finished, so that a stage stopped part way resumes at the round it was in.
 #   rounds.sh begin BUILD KEY       start, or resume if KEY (the stage's input hashes) is unchanged
 #   rounds.sh run BUILD NAME CMD    run one round unless it finished before
+#   rounds.sh check BUILD NAME      fail unless the database is that of round NAME, the last
 set -euo pipefail
 
 command=$1
@@ -48,6 +49,15 @@ run)
     touch "$rounds/$name.done"
     echo "$name" > "$rounds/last"
     echo "rounds: $name finished $(date -u +%H:%M)"
+    ;;
+check)
+    # a stage killed outright leaves a database that make takes as finished
+    final=$3
+    if [ "$(cat "$rounds/last" 2>/dev/null)" != "$final" ] || ! cmp -s "$build/6_final.odb" "$rounds/$final/6_final.odb"; then
+        echo "rounds: $build/6_final.odb is not the database of the stage's last round ($final);" \
+            "the stage was stopped after round $(cat "$rounds/last" 2>/dev/null || echo none). Delete it and run make again."
+        exit 1
+    fi
     ;;
 *)
     echo "rounds: unknown command $command"
