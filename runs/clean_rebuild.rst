@@ -100,8 +100,8 @@ Times
      - to 14:15
      - 27 min (router 21 min)
    * - timing round
-     - from 14:15
-     - stopped in its detailed route at the end of the machine's run
+     - 14:15 to 15:33
+     - stopped in the tenth pass of its detailed route
    * - ECO bank beside the top, then both bank sign-offs and the scan shift
      - 10:58 to 12:28
      - 90 min
@@ -149,9 +149,12 @@ listed the bank inputs' setup slack, 763 bank inputs were raised by up to
    eco timing: 1562 cells added, 10 resized or moved, 71 VT swaps in place
    eco timing: 3078 nets rerouted, 2923 with other pins, 19 on changed cells, 136 cut on a pin
 
-Its detailed route of 3,078 nets was still running when the run was stopped,
-to end the machine's run between commits (top-final-10's round took 2 h 10 min
-to route 4,122 nets). The slew, clock, split and balance rounds are kept under
+Its detailed route of 3,078 nets went 14,271, 3,967, 3,108, 2,421, 1,885,
+1,705, 1,602, 1,527 and 1,502 violations in its first nine passes, converging
+as top-final-10's did (15,236, 4,329, 3,407, 2,619, ... over 31 passes and
+2 h 10 min for 4,122 nets). The run was stopped at 15:33 in the tenth pass, by
+a SIGTERM to make, to end the machine's run between commits. Make deleted the
+unfinished ``6_final.odb``. The slew, clock, split and balance rounds are kept under
 ``build/rru_top/rounds`` of that build folder with the key of the stage's
 input hashes, so ``make signoff`` on the same folder restores the balance
 round's database and starts the timing round again. Where the timing round's
