@@ -39,10 +39,10 @@ ci:
 	bash scripts/ci.sh
 
 # Every level of both revisions from a clean checkout to GDS, then the sign-off
-# of each and our own checks on the final netlists. The bank's views come from
-# its final database, so they are made in a second pass. The ECO revision
-# starts from the base's final databases, and its bank is signed off before
-# its top. Branches that need nothing from each other run side by side
-# (scripts/signoff_all.sh).
+# of each under the release bars (BARS= for without) and our own checks on the
+# final netlists. The bank's views come from its final database, so they are
+# made in a second pass. The ECO revision starts from the base's final
+# databases, and its bank is signed off before its top. Branches that need
+# nothing from each other run side by side (scripts/signoff_all.sh).
 signoff:
-	MAKE="$(MAKE)" SIGNOFF="$(SIGNOFF)" bash scripts/signoff_all.sh
+	MAKE="$(MAKE)" SIGNOFF="$(SIGNOFF)" $(if $(filter undefined,$(origin BARS)),,BARS="$(BARS)") bash scripts/signoff_all.sh

@@ -170,5 +170,9 @@ Not checked
   that it passes sign-off. Its margins are likely to differ from top-final-11's
   (+11.9 ps setup, +8.2 ps hold), which were reached by a timing round on
   top-final-10's database rather than on the balance round's.
-* Why the bank's ``3_place.odb`` differs while the scan stage's database made
-  from it is equal was not looked into.
+* The bank's ``3_place.odb`` differs from the release build's in two bytes:
+  one inverter (``_21110_``, INVx1) stands at the same place in both, flipped
+  MX in the release build and R180 in clean-1. The scan stage's legalisation
+  leaves it R180 in both builds, so ``3_scan.odb`` and everything after it are
+  equal. Which step of the placement script picks the orientation, and why
+  it differs between two runs at the same thread count, was not looked into.

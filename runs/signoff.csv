@@ -30,32 +30,32 @@ rru_bank-eco,timed_endpoints,24070
 rru_bank-eco,wire_length_um,247291
 rru_top,bench_header_latency_cycles,11
 rru_top,bench_rsp_beats_per_kcycle,1000
-rru_top,cell_area_um2,6847.12
+rru_top,cell_area_um2,6794.76
 rru_top,core_area_um2,85996.3
 rru_top,die_area_um2,87344.7
 rru_top,excepted_endpoints,1708
 rru_top,exceptions,14
-rru_top,hold_slack_ns,0.00816
+rru_top,hold_slack_ns,0.00961
 rru_top,max_delays_ns,1.111
 rru_top,period_ns,1.111
-rru_top,power_mw,343.407
-rru_top,setup_slack_ns,0.011851
+rru_top,power_mw,343.242
+rru_top,setup_slack_ns,0.008171
 rru_top,synth_cells,31419
 rru_top,timed_endpoints,42658
-rru_top,wire_length_um,964701
+rru_top,wire_length_um,960096
 rru_top-eco,bench_header_latency_cycles,11
 rru_top-eco,bench_rsp_beats_per_kcycle,1000
-rru_top-eco,cell_area_um2,6847.67
-rru_top-eco,cells_added_or_moved,6
+rru_top-eco,cell_area_um2,6795.27
+rru_top-eco,cells_added_or_moved,5
 rru_top-eco,core_area_um2,85996.3
 rru_top-eco,die_area_um2,87344.7
 rru_top-eco,excepted_endpoints,1708
 rru_top-eco,exceptions,14
-rru_top-eco,hold_slack_ns,0.009716
+rru_top-eco,hold_slack_ns,0.01042
 rru_top-eco,max_delays_ns,1.111
 rru_top-eco,period_ns,1.111
-rru_top-eco,power_mw,343.393
-rru_top-eco,setup_slack_ns,0.010509
+rru_top-eco,power_mw,343.229
+rru_top-eco,setup_slack_ns,0.01052
 rru_top-eco,synth_cells,31419
 rru_top-eco,timed_endpoints,42658
-rru_top-eco,wire_length_um,964724
+rru_top-eco,wire_length_um,960099

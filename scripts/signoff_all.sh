@@ -10,6 +10,10 @@ cd "$(dirname "$0")/.."
 
 MAKE=${MAKE:-make}
 SIGNOFF=${SIGNOFF:-signoff}
+# Sign-off runs under the release bars (an open item fails, and an extra bench
+# counts for nothing), and so compare their figures with runs/signoff.csv;
+# BARS= runs them without.
+BARS=${BARS---release}
 logs=build/logs/signoff
 rm -rf "$logs"
 mkdir -p "$logs"
@@ -50,8 +54,8 @@ failed abstract-bank && finish
 # 2. the base top; beside it, the ECO bank and the bank's sign-offs
 bank_branch() {
   step eco-bank "$MAKE eco-bank build/eco/rru_bank/rru_bank.json"
-  step signoff-bank "$SIGNOFF run signoff/rru_bank.toml"
-  failed eco-bank || step signoff-bank-eco "$SIGNOFF run signoff/rru_bank_eco.toml"
+  step signoff-bank "$SIGNOFF run signoff/rru_bank.toml $BARS"
+  failed eco-bank || step signoff-bank-eco "$SIGNOFF run signoff/rru_bank_eco.toml $BARS"
   step scan-shift-bank "$MAKE scan-shift-bank"
 }
 bank_branch &
@@ -65,11 +69,11 @@ failed final-top && finish
 eco_branch() {
   failed eco-bank && return
   step eco-top "$MAKE eco-top build/eco/rru_top/rru_top.json"
-  failed eco-top || step signoff-top-eco "$SIGNOFF run signoff/rru_top_eco.toml"
+  failed eco-top || step signoff-top-eco "$SIGNOFF run signoff/rru_top_eco.toml $BARS"
 }
 eco_branch &
 eco_pid=$!
-step signoff-top "$SIGNOFF run signoff/rru_top.toml"
+step signoff-top "$SIGNOFF run signoff/rru_top.toml $BARS"
 step scan-shift-top "$MAKE scan-shift-top"
 step four-state "$MAKE four-state NETLISTS='build/rru_top/6_final.v build/rru_bank/6_final.v'"
 step flat-sta "$MAKE flat-sta"
