@@ -277,9 +277,9 @@ section Clocks). The chip delivers ``clk`` to the pin and only has to balance
 against the unit's insertion delay. At placement the mean arrival at the top's
 ungated flops was 533.6 ps at SS (top-cts-9, the design plan, section Clocks).
 That is an estimate before routing. On the routed top, sign-off put the mean
-arrival at the 1,651 port registers of ``clk`` at 539.7 ps at SS, 418.0 ps at
-TT and 349.1 ps at FF, with every port register within 43.9 ps of it
-(top-final-11).
+arrival at the 1,651 port registers of ``clk`` at 539.5 ps at SS, 417.8 ps at
+TT and 348.9 ps at FF, with every port register within 43.7 ps of it
+(run clean-1).
 
 Port budgets
 ------------
@@ -476,10 +476,10 @@ Sign-off state
 
 Every level of both revisions is signed off on the databases that the views
 come from: ``SIGNOFF PASS`` for ``rru_bank``, ``rru_top``, ``rru_bank-eco`` and
-``rru_top-eco``, at 865cf2c, and our own checks pass on both revisions. The
+``rru_top-eco`` under the release bars, and our own checks pass on both
+revisions, all in ``make signoff`` from a clean checkout (run clean-1). The
 figures are in the README's table of targets and results. Timing, IR drop and
 clock skew figures of the unit should be taken from there, not from this
-guide. ``signoff/pending`` lists what is not done: the rebuild of both
-revisions from a clean checkout in one command to its end. A first such run
-rebuilt both banks and the top up to its detailed route equal to the databases
-that the views come from, and stopped in the top's final stage.
+guide. The tops of that build replace those of the first release build, whose
+base top was made by a timing round run once more by hand; its views should
+not be mixed with these.

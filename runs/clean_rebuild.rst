@@ -8,7 +8,17 @@ routes). At 10:28, while the bank was in global route, the clone was
 fast-forwarded to 6b4a2e0. That commit adds the conditional second timing
 round to the top's final-stage recipe and ``flow/lib/round_met.sh``; it changes
 no input of any stage's hash, and the top's stages had not started. The run
-went on as one command from there.
+went on as one command from there until 15:33, when it was stopped in the
+top's timing round by a SIGTERM to make, to end the machine's runs between
+commits. At 15:51 the clone was fast-forwarded to bf40ba3 and ``make signoff``
+was started again in the same build folder. The commits from 6b4a2e0 to
+bf40ba3 change records, documents, ``scripts/compare_builds.sh`` and one check
+line in the top GDS recipe (``rounds.sh check``), and no input of any stage's
+hash: make took every finished stage as current, the top's final stage resumed
+from its kept rounds, and every sign-off and own check ran again in the second
+command, whose log is the one quoted below. The build is therefore one clean
+checkout's build folder made by ``make signoff`` in two runs, the second
+resuming the first; no stage was built by hand and nothing was copied in.
 
 Every stage output was compared with the release build (``build/``, the
 databases of release 1.0) by ``scripts/compare_builds.sh``, which compares
@@ -31,11 +41,16 @@ stamps.
      - none
    * - ``rru_top``
      - synthesis, floorplan, placement, scan, clock tree, global route,
-       detailed route (``5_2_route.odb``)
-     - the final stage, as expected (below)
+       detailed route (``5_2_route.odb``), scan chain listing, feed points
+     - the final stage's outputs (database, netlist, DEF, SPEF, GDS), as
+       expected (below)
+   * - ECO top
+     - synthesis
+     - the final stage's outputs, since its base top differs
 
-So the bank of release 1.0 (bank-route-4) and the ECO bank are exactly what make
-builds from the committed files, and so is the top up to its detailed route.
+So the bank (bank-route-4) and the ECO bank of the first release build are
+exactly what make builds from the committed files, and so is the top up to its
+detailed route.
 The top's final stage differs from top-final-11 by design: that database is
 top-final-10's with the timing round run once more under its changed script,
 and top-final-10's split round ran at 4 threads. In this run the clock round
@@ -44,8 +59,10 @@ nets rerouted, setup +133.5 ps and hold -64.3 ps at TT after it); its hold
 TNS reads -16,501 ps here and -16,692 ps in the old log, because the round's
 script has read the SDC after the SPEF since 865cf2c.
 
-Sign-off results of the run
----------------------------
+First command: steps and verdicts
+---------------------------------
+
+``make signoff`` from 10:23 to its stop at 15:33, as printed:
 
 .. code-block:: text
 
@@ -60,8 +77,134 @@ Sign-off results of the run
       scan-shift-bank: SCAN SHIFT PASS
 
 The lock check was not applicable in these two runs, because the clone had no
-reference copy of the locked limits beside it. Run alone on the same clone once
-the copy was in place, it passed (``PASS lock 2 of 2 items passed``).
+reference copy of the locked limits beside it; from the second command on it
+had one, and the check ran.
+
+Second command: steps and verdicts
+----------------------------------
+
+``make signoff`` from 15:51 to 20:13 on the same folder, at bf40ba3, as printed
+(the failing step's last lines, which the log repeats, left out):
+
+.. code-block:: text
+
+   == final-bank: pass (0 min)
+   == abstract-bank: pass (0 min)
+   == eco-bank: pass (0 min)
+   == signoff-bank: pass (5 min)
+      signoff-bank: SIGNOFF PASS rru_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   == signoff-bank-eco: pass (7 min)
+      signoff-bank-eco: SIGNOFF PASS rru_bank-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   == scan-shift-bank: pass (0 min)
+      scan-shift-bank: SCAN SHIFT PASS
+   == final-top: pass (174 min)
+   == signoff-top: pass (25 min)
+      signoff-top: SIGNOFF PASS rru_top: 31 passed; not applicable: frozen, antenna, faults
+   == scan-shift-top: pass (7 min)
+      scan-shift-top: SCAN SHIFT PASS
+   == four-state: pass (2 min)
+      four-state: FOUR_STATE PASS
+   == flat-sta: pass (2 min)
+      flat-sta: FLAT_STA PASS
+   == check-boundary: pass (1 min)
+      check-boundary: check_boundary: every figure within its bar
+   == check-vt: pass (0 min)
+      check-vt: check_vt: every level within 25.0% SLVT
+   == check-floorplan: pass (0 min)
+      check-floorplan: check_floorplan: all targets met on build/rru_bank/6_final.odb
+      check-floorplan: check_floorplan: all targets met on build/rru_top/6_final.odb
+   == ir-sum: pass (0 min)
+      ir-sum: ir_sum: both rails within 3.0%
+   == eco-top: pass (41 min)
+   == signoff-top-eco: FAIL (29 min)
+      signoff-top-eco: SIGNOFF FAIL rru_top-eco (not signed off): 31 passed; failed: record; not applicable: antenna, faults
+   == eco-checks: pass (15 min)
+      eco-checks: SCAN SHIFT PASS
+      eco-checks: SCAN SHIFT PASS
+      eco-checks: FOUR_STATE PASS
+      eco-checks: FLAT_STA PASS
+      eco-checks: check_boundary: every figure within its bar
+      eco-checks: check_vt: every level within 25.0% SLVT
+      eco-checks: check_floorplan: all targets met on build/eco/rru_bank/6_final.odb
+      eco-checks: check_floorplan: all targets met on build/eco/rru_top/6_final.odb
+      eco-checks: ir_sum: both rails within 3.0%
+      eco-checks: eco-checks: every step passed
+   signoff: failed: signoff-top-eco
+
+The one failure was the ECO top's ``record`` check, which compares the main
+figures with ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   FAIL  record       17 of 18 items passed, 0 s
+           fail cells_added_or_moved: 5, recorded as 6 (within 0.12)
+
+The record held the figures of the first release build's ECO top, which was
+made on top-final-11 and added six cells; the rebuilt ECO top, made on the
+rebuilt base top, adds five. The rebuilt base top's figures lay within the
+record's bar of the old ones. Every other check of the four sign-offs and
+every own check passed.
+
+The rebuilt tops become the release databases, so the record was written
+again from them, by ``signoff run signoff/rru_top.toml --record`` and
+``signoff run signoff/rru_top_eco.toml --record`` on this build (each in its
+own ``--out`` folder), and committed. signoff refuses ``--record`` together
+with ``--release`` ("CI and releases compare figures with the record; write it
+in a run of your own"). The banks' databases are those of the first release
+build, whose record stands.
+
+Third command: steps and verdicts
+---------------------------------
+
+``make signoff`` from 20:40 to 21:42 on the same folder, at 33746e2, which runs
+the four sign-offs under the release bars and carries the renewed record.
+Every stage was current, so make rebuilt nothing, and every sign-off and own
+check ran again. As printed:
+
+.. code-block:: text
+
+   == final-bank: pass (0 min)
+   == abstract-bank: pass (0 min)
+   == eco-bank: pass (0 min)
+   == final-top: pass (0 min)
+   == signoff-bank: pass (4 min)
+      signoff-bank: SIGNOFF PASS rru_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   == signoff-bank-eco: pass (5 min)
+      signoff-bank-eco: SIGNOFF PASS rru_bank-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   == scan-shift-bank: pass (0 min)
+      scan-shift-bank: SCAN SHIFT PASS
+   == eco-top: pass (0 min)
+   == signoff-top: pass (29 min)
+      signoff-top: SIGNOFF PASS rru_top: 31 passed; not applicable: frozen, antenna, faults
+   == scan-shift-top: pass (0 min)
+      scan-shift-top: SCAN SHIFT PASS
+   == signoff-top-eco: pass (29 min)
+      signoff-top-eco: SIGNOFF PASS rru_top-eco: 32 passed; not applicable: antenna, faults
+   == four-state: pass (2 min)
+      four-state: FOUR_STATE PASS
+   == flat-sta: pass (1 min)
+      flat-sta: FLAT_STA PASS
+   == check-boundary: pass (1 min)
+      check-boundary: check_boundary: every figure within its bar
+   == check-vt: pass (0 min)
+      check-vt: check_vt: every level within 25.0% SLVT
+   == check-floorplan: pass (0 min)
+      check-floorplan: check_floorplan: all targets met on build/rru_bank/6_final.odb
+      check-floorplan: check_floorplan: all targets met on build/rru_top/6_final.odb
+   == ir-sum: pass (0 min)
+      ir-sum: ir_sum: both rails within 3.0%
+   == eco-checks: pass (14 min)
+      eco-checks: SCAN SHIFT PASS
+      eco-checks: SCAN SHIFT PASS
+      eco-checks: FOUR_STATE PASS
+      eco-checks: FLAT_STA PASS
+      eco-checks: check_boundary: every figure within its bar
+      eco-checks: check_vt: every level within 25.0% SLVT
+      eco-checks: check_floorplan: all targets met on build/eco/rru_bank/6_final.odb
+      eco-checks: check_floorplan: all targets met on build/eco/rru_top/6_final.odb
+      eco-checks: ir_sum: both rails within 3.0%
+      eco-checks: eco-checks: every step passed
+   signoff: every step passed
 
 Times
 -----
@@ -99,12 +242,42 @@ Times
    * - balance round
      - to 14:15
      - 27 min (router 21 min)
-   * - timing round
+   * - timing round, first start
      - 14:15 to 15:33
      - stopped in the tenth pass of its detailed route
    * - ECO bank beside the top, then both bank sign-offs and the scan shift
      - 10:58 to 12:28
      - 90 min
+   * - second command: kept rounds restored, bank sign-offs again
+     - 15:51 to 16:04
+     - 13 min
+   * - timing round
+     - 15:51 to 18:11
+     - 140 min (router 2 h 08 min, 33 passes, peak 26.2 GB)
+   * - second timing round
+     - to 18:45
+     - 34 min (router 25 min, 9 passes, peak 27.2 GB)
+   * - GDS, feed points
+     - to 18:46
+     - 1 min
+   * - base top sign-off and own checks, beside the ECO top
+     - 18:46 to 19:27
+     - 41 min
+   * - ECO top, then its sign-off
+     - 18:46 to 19:56
+     - 41 and 29 min
+   * - ECO revision's own checks
+     - 19:57 to 20:13
+     - 15 min
+   * - record runs of both tops (``--record``)
+     - 19:32 to 20:37
+     - 41 and 35 min, side by side with the steps above
+   * - third command: every sign-off and own check again
+     - 20:40 to 21:42
+     - 62 min
+   * - ``make handoff``
+     - 21:42
+     - under a minute
 
 Top final stage
 ---------------
@@ -135,44 +308,120 @@ top-final-10 (whose split round ran at 4 threads):
      - 140
      - setup +189.6 ps, hold -75.6 ps
      - setup +173.9 ps, hold -75.6 ps
+   * - timing (SS, FF)
+     - 1,562, 10, 71
+     - 3,078
+     - setup -7.3 ps SS, hold +3.6 ps FF
+     - setup -4.7 ps SS, hold +4.2 ps FF (the round's script before 865cf2c)
+   * - second timing (SS, FF)
+     - 9, 1, 4
+     - 166
+     - setup +8.2 ps SS, hold +9.6 ps FF
+     - not run; top-final-11 is top-final-10's database with the timing
+       round run once more: +11.9 ps, +8.2 ps
 
-The timing round then started from the balance round's database. The flat run
-listed the bank inputs' setup slack, 763 bank inputs were raised by up to
-120.3 ps, and the round's repair reached its margins in its own view:
+The timing round started from the balance round's database both times, and
+its repair repeated exactly in the second command: 763 bank inputs raised to
+flat timing by up to 120.3 ps, setup +10.0 ps at SS and hold +10.0 ps at FF in
+its own view, 1,562 cells added. Its detailed route went 14,271, 3,967, 3,108,
+2,421, 1,885, 1,705, 1,602, 1,527 and 1,502 violations in its first nine
+passes, as in the first start, and reached 0 in its 33rd. After extraction:
 
 .. code-block:: text
 
-   routed, before the timing ECO ss: setup WNS -69.2 ps TNS -1702.8 ps, hold WNS -59.1 ps TNS -10234.8 ps
-   with the bank inputs as flat timing finds them ss: setup WNS -120.7 ps TNS -2554.8 ps, hold WNS -59.1 ps TNS -10234.8 ps
-   after the timing ECO's repair ss: setup WNS 10.0 ps TNS 0.0 ps, hold WNS 30.0 ps TNS 0.0 ps
-   after the timing ECO's repair ff: setup WNS 189.6 ps TNS 0.0 ps, hold WNS 10.0 ps TNS 0.0 ps
-   eco timing: 1562 cells added, 10 resized or moved, 71 VT swaps in place
-   eco timing: 3078 nets rerouted, 2923 with other pins, 19 on changed cells, 136 cut on a pin
+   final, after the routed ECO (timing) ss: setup WNS -7.3 ps TNS -7.3 ps, hold WNS 29.9 ps TNS 0.0 ps
+   final, after the routed ECO (timing) ff: setup WNS 191.5 ps TNS 0.0 ps, hold WNS 3.6 ps TNS 0.0 ps
+   final, after the routed ECO (timing): 48703 cells, taps and fill aside
 
-Its detailed route of 3,078 nets went 14,271, 3,967, 3,108, 2,421, 1,885,
-1,705, 1,602, 1,527 and 1,502 violations in its first nine passes, converging
-as top-final-10's did (15,236, 4,329, 3,407, 2,619, ... over 31 passes and
-2 h 10 min for 4,122 nets). The run was stopped at 15:33 in the tenth pass, by
-a SIGTERM to make, to end the machine's run between commits. Make deleted the
-unfinished ``6_final.odb``. The slew, clock, split and balance rounds are kept under
-``build/rru_top/rounds`` of that build folder with the key of the stage's
-input hashes, so ``make signoff`` on the same folder restores the balance
-round's database and starts the timing round again. Where the timing round's
-extracted figures miss setup or hold at SS or FF, the second timing round
-follows. The ECO top, the two top sign-offs, the scan shift of the top, the
-four-state, flat timing, boundary, Vt, floorplan and IR-sum checks and the ECO
-revision's checks have not run in clean-1.
+Setup missed at SS, so ``flow/lib/round_met.sh`` started the second timing
+round, from a new flat run of that database:
+
+.. code-block:: text
+
+   eco timing: 743 bank inputs raised to flat timing, by up to 120.3 ps
+   with the bank inputs as flat timing finds them ss: setup WNS -7.3 ps TNS -7.3 ps, hold WNS 29.9 ps TNS 0.0 ps
+   after the timing ECO's repair ss: setup WNS 12.1 ps TNS 0.0 ps, hold WNS 29.9 ps TNS 0.0 ps
+   after the timing ECO's repair ff: setup WNS 191.5 ps TNS 0.0 ps, hold WNS 10.4 ps TNS 0.0 ps
+   eco timing: 9 cells added, 1 resized or moved, 4 VT swaps in place
+   eco timing: 166 nets rerouted, 20 with other pins, 3 on changed cells, 143 cut on a pin
+   final, after the routed ECO (timing) ss: setup WNS 8.2 ps TNS 0.0 ps, hold WNS 29.9 ps TNS 0.0 ps
+   final, after the routed ECO (timing) ff: setup WNS 191.9 ps TNS 0.0 ps, hold WNS 9.6 ps TNS 0.0 ps
+   final, after the routed ECO (timing): 48712 cells, taps and fill aside
+
+Its detailed route went 1,019, 99, 55, 20, 9, 8, 6, 6 and 0 violations.
+
+Sign-off read the same worst slacks as the round's last lines: setup +8.2 ps
+at SS (``u_retire.head[3][0]_reg`` to ``u_retire.cpl_error_reg``) and hold
++9.6 ps at FF (``return_data[1718]_reg`` to ``merge_data[182]_reg``).
+
+Figures of the rebuilt tops
+---------------------------
+
+Sign-off and own checks, on the rebuilt base top over bank-route-4 and the
+rebuilt ECO top over the ECO bank (the second and third commands read the
+same figures):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base top
+     - ECO top
+   * - setup at SS, hold at FF (sign-off)
+     - +8.2 ps, +9.6 ps
+     - +10.5 ps, +10.4 ps
+   * - worst slew (sign-off, limit 0.32 ns)
+     - 0.302 ns at ``u_bank3/rsp_data[455]``, no pin over
+     - the same
+   * - port-register skew at SS, TT, FF (limit 55.6 ps); clock-pin slew at TT (limit 60 ps)
+     - 43.7, 39.8, 40.0 ps; 54.0 ps
+     - 43.7, 39.8, 39.9 ps; 54.0 ps
+   * - IR drop (sign-off, share 2.0%)
+     - 1.544% VDD, 1.681% VSS
+     - the same
+   * - cells (sign-off's count, taps and fill aside)
+     - 48,697
+     - 48,702; 5 added, 0 moved against the base (limit 970); ``[frozen]`` 0 changes
+   * - flat timing, setup at SS / hold at FF
+     - +8.2 ps / +1.6 ps
+     - +6.9 ps (inside the ECO bank) / +1.9 ps
+   * - worst bank boundary skew (limit 50 ps)
+     - ``u_bank2`` +43.1 ps at FF
+     - ``u_bank2`` +44.0 ps at FF
+   * - SLVT share, top / unit (limit 25%)
+     - 0.46% / 0.18%
+     - 0.46% / 0.47%
+   * - IR sum with the bank (limit 3%)
+     - 2.345% VDD, 2.474% VSS
+     - the same
+   * - scan shift
+     - 8 chains of 3,762 to 3,766 flops
+     - 8 chains of 3,762 to 3,770 flops; ECO bank alone 8 chains of 679 to 681
+
+The ECO top's routed timing round added five hold buffers (setup +11.0 ps and
+hold +10.3 ps in its own view before its route, 150 nets rerouted, 0 router
+violations). Its slew-fix step printed hold -13.0 ps at SS and -30.7 ps at FF
+for the base top with the ECO bank, where the step after it read +29.9 ps and
++7.3 ps on the same database: ``flow/lib/eco_slew.tcl`` reads the SDC before
+the SPEF, which run record Timing ECO on the routed top (section top-final-11)
+showed to move the port budgets' reference register. The step swaps drivers
+by slew alone and swapped none, so its action does not depend on the budgets,
+but its printed figures are not sign-off's. The script was not changed in this
+run, since it is an input of the top's final stage.
 
 Not checked
 -----------
 
-* The rebuilt top's final database does not exist yet, so nothing here shows
-  that it passes sign-off. Its margins are likely to differ from top-final-11's
-  (+11.9 ps setup, +8.2 ps hold), which were reached by a timing round on
-  top-final-10's database rather than on the balance round's.
-* The bank's ``3_place.odb`` differs from the release build's in two bytes:
-  one inverter (``_21110_``, INVx1) stands at the same place in both, flipped
-  MX in the release build and R180 in clean-1. The scan stage's legalisation
-  leaves it R180 in both builds, so ``3_scan.odb`` and everything after it are
-  equal. Which step of the placement script picks the orientation, and why
-  it differs between two runs at the same thread count, was not looked into.
+* The bank's ``3_place.odb`` differs from the first release build's in two
+  bytes: one inverter (``_21110_``, INVx1) stands at the same place in both,
+  flipped MX there and R180 in clean-1. The scan stage's legalisation leaves
+  it R180 in both builds, so ``3_scan.odb`` and everything after it are
+  equal. Which step of the placement script picks the orientation, and why it
+  differs between two runs at the same thread count, was not looked into.
+* Whether a second clean build repeats the rebuilt tops byte for byte. The
+  rounds of the top's final stage that ran in both the first release build
+  and clean-1 at the same thread count (clock, and the timing round's repair)
+  gave the same figures and cell counts; the whole stage has been run once.
+* The hand-off views of this build (``make handoff``, after the third
+  command) were not compared with those of the first release build; the
+  base's bank views are byte for byte the same files (table above).

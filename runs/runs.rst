@@ -252,16 +252,16 @@ routing. Figures that rest on the SRAMs' typical-only Liberty are estimates.
      - 49,180 cells; 6 added, 0 moved (0.01%)
      - ``top_eco.rst``, ``signoff_top_eco_summary.txt``
    * - clean-1
-     - ``rru_bank``, ECO bank, ``rru_top``
-     - 20730c5, 6b4a2e0
-     - make signoff from a clean checkout: bank and ECO bank equal to bank-route-4 and the ECO bank, SIGNOFF PASS for both; top equal to the release through detailed route, then the slew, clock, split and balance rounds; stopped in the timing round's detailed route
-     - -69.2 (top, before the timing round; +10.0 in the round's view after its repair)
-     - -1,702.8
-     - -75.6 at FF before the timing round
+     - ``rru_bank``, ECO bank, ``rru_top``, ECO top
+     - 20730c5, 6b4a2e0 to 33746e2 (stage inputs unchanged)
+     - make signoff from a clean checkout, in two commands (stopped in the top's timing round, resumed from the kept rounds): bank and ECO bank equal to bank-route-4 and the ECO bank, top equal to the first release build through detailed route, then its final stage with both timing rounds, the ECO top, every sign-off and own check; all passed but the ECO top's record check (figures of the old ECO top), which was written again from these tops; a third command at 33746e2, sign-offs under the release bars: every step passed, SIGNOFF PASS at all four levels; the release databases
+     - +8.2 (ECO top +10.5)
      - 0
-     - 0 router violations through the balance round
-     - top 47,141 cells before the timing round, 48,486 after its repair
-     - ``clean_rebuild.rst``
+     - +9.6 at FF (ECO top +10.4)
+     - 0
+     - 0 router violations; sign-off drc, lvs and routing pass
+     - top 48,712 cells, ECO top 48,717 (5 added), taps and fill aside
+     - ``clean_rebuild.rst``, ``signoff_*_summary.txt``
 
 Function and loop records:
 

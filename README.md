@@ -8,50 +8,54 @@ as four hardened banks (`rru_bank`) under a top (`rru_top`) with 27 SRAM macros,
 in two revisions: the base, and the ECO revision, whose banks close a request at
 once on a transport error (interface specification, section ECO revision).
 
-![rru_top routed (top-final-11): four banks in one row, the monitor site in pink, the staging SRAMs at the east edge](runs/rru_top_final.png)
+![rru_top routed (run clean-1): four banks in one row, the monitor site in pink, the staging SRAMs at the east edge](runs/rru_top_final.png)
 
-**Status: release 1.0, which names commit 880bd6b. Every
-level of both revisions is signed off on the databases in `build/`:
-`SIGNOFF PASS rru_bank`, `SIGNOFF PASS rru_top`, `SIGNOFF PASS rru_bank-eco`
-and `SIGNOFF PASS rru_top-eco`, each run at 865cf2c on 2026-12-25
-(`runs/signoff_*_summary.txt`), and our own checks (flat timing, bank boundary
-skew, IR sum, scan shift, four-state reset, Vt share, floorplan) pass on the
-same data for both revisions. The hand-off views of both revisions are built by
-`make handoff`. `make signoff` on that build, at 880bd6b, ended "signoff:
-every step passed" (`runs/make_signoff_summary.txt`). Not done: `make signoff`
-from a clean checkout to its end. Its first run (clean-1,
-`runs/clean_rebuild.rst`) rebuilt bank-route-4, the ECO bank and the top up to
-its detailed route byte for byte equal to this release's databases, and
-signed off both banks again (`SIGNOFF PASS rru_bank`, `SIGNOFF PASS
-rru_bank-eco`). It stopped in the top's timing round, which resumes from the
-kept rounds. The base top of this release (top-final-11) was made by running
-that round once more on top-final-10's database, so the rebuilt top will differ
-from it and has still to be signed off. `signoff/pending` lists that row.**
+**Status: release 1.0, which names commit 33746e2. `make signoff` from a
+clean checkout (run clean-1, `runs/clean_rebuild.rst`) built both revisions of
+every level to GDS, and its last command, at 33746e2 on 2026-12-25, ended
+"signoff: every step passed" (`runs/make_signoff_summary.txt`): `SIGNOFF PASS
+rru_bank`, `SIGNOFF PASS rru_top`, `SIGNOFF PASS rru_bank-eco` and `SIGNOFF
+PASS rru_top-eco` under the release bars (`--release`), and our own checks
+(flat timing, bank boundary skew, IR sum, scan shift, four-state reset, Vt
+share, floorplan) pass on the same data for both revisions. The build took
+three commands in one folder: the first was stopped in the top's timing
+round; the second resumed from the kept rounds, finished the build and ran
+every step, all passing but the ECO top's `record` check, which compared with
+the figures of the previous ECO top; the record was then written from the
+rebuilt tops, and the third command ran every step again on the finished
+build. The banks are byte for byte those of bank-route-4 and the first ECO
+bank. The tops replace those that release 1.0 named before (880bd6b), whose
+base top (top-final-11) no single make command rebuilt. The hand-off views of
+both revisions are built by `make handoff` from these databases.
+`signoff/pending` has no row.**
 
 ## Targets and results
 
-Base is top-final-11 over bank-route-4; ECO is the ECO top over the ECO bank.
-Every sign-off figure is from the runs at 865cf2c on 2026-12-25.
+Base is the top of run clean-1 over bank-route-4; ECO is clean-1's ECO top
+over the ECO bank. Both tops and both banks are what `make signoff` built from a
+clean checkout (run clean-1, `runs/clean_rebuild.rst`); the banks are byte for
+byte those of bank-route-4 and the first ECO bank. Every sign-off figure is
+from clean-1's sign-off runs on 2026-12-25 (`runs/signoff_*_summary.txt`).
 
 | Target | Requirement | Base | ECO | Run, commit |
 |---|---|---|---|---|
-| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 29 checks passed | bank-route-4 (948c953), ECO bank (32456ae); sign-off at 865cf2c |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 31 checks passed, `[frozen]` logic, clock tree, pins, pin order and outline unchanged | top-final-11, ECO top (865cf2c) |
+| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | bank-route-4 (948c953), ECO bank (32456ae); clean-1 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, `[frozen]` logic, clock tree, pins, pin order and outline unchanged | clean-1 |
 | Core clock at SS with OCV, bank | 900 MHz (1.111 ns) | +14.0 ps | +6.9 ps | as above |
-| Core clock at SS with OCV, top | 900 MHz | +11.9 ps (-48.1 ps at top-final-10, -143.8 ps at top-route-1) | +10.5 ps | as above |
-| Hold at FF | no violation | bank +5.3 ps, top +8.2 ps | bank +4.0 ps, top +9.7 ps | as above |
-| Slew, top | 0.32 ns | no pin over (12 pins at top-final-10) | no pin over, worst 0.307 ns | as above |
-| Port-register skew, top | 55.6 ps | 43.9 ps SS, 40.0 ps TT, 40.0 ps FF; clock-pin slew 54.0 ps at TT against 60 | 43.7, 40.1, 40.0 ps; 54.0 ps | as above |
-| Bank boundary skew (own check) | 50 ps | worst `u_bank2` +43.2 ps at FF; view insertion 0.0 ps from the bank | worst `u_bank2` +44.3 ps at FF; 0.0 ps | `make check-boundary`, `make eco-checks` |
-| Flat timing (own check) | no violation | setup +11.3 ps SS, hold +2.0 ps FF (-84.4 ps at top-final-10) | setup +6.9 ps SS (inside the ECO bank, as its own sign-off), hold +1.4 ps FF | `make flat-sta`, `make eco-checks` |
+| Core clock at SS with OCV, top | 900 MHz | +8.2 ps (+11.9 ps at top-final-11, -143.8 ps at top-route-1) | +10.5 ps | as above |
+| Hold at FF | no violation | bank +5.3 ps, top +9.6 ps | bank +4.0 ps, top +10.4 ps | as above |
+| Slew, top | 0.32 ns | no pin over, worst 0.302 ns (12 pins over at top-final-10) | no pin over, worst 0.302 ns | as above |
+| Port-register skew, top | 55.6 ps | 43.7 ps SS, 39.8 ps TT, 40.0 ps FF; clock-pin slew 54.0 ps at TT against 60 | 43.7, 39.8, 39.9 ps; 54.0 ps | as above |
+| Bank boundary skew (own check) | 50 ps | worst `u_bank2` +43.1 ps at FF; view insertion 0.0 ps from the bank | worst `u_bank2` +44.0 ps at FF; 0.0 ps | `make check-boundary`, `make eco-checks` (clean-1) |
+| Flat timing (own check) | no violation | setup +8.2 ps SS, hold +1.6 ps FF (-84.4 ps at top-final-10) | setup +6.9 ps SS (inside the ECO bank, as its own sign-off), hold +1.9 ps FF | `make flat-sta`, `make eco-checks` (clean-1) |
 | Static IR drop, top | 2.0% per rail | 1.544% VDD, 1.681% VSS | the same | sign-off `ir` |
 | IR sum with the bank (own check) | 3% | 2.345% VDD, 2.474% VSS | the same | `make ir-sum` |
-| Scan shift (own check) | every chain | 8 chains of 3,762 to 3,766 flops through the top and banks | 8 chains of 3,762 to 3,770 flops, and the ECO bank alone 8 chains of 679 to 681, the three new flops per bank included | `make scan-shift-top`, `make eco-checks` |
+| Scan shift (own check) | every chain | 8 chains of 3,762 to 3,766 flops through the top and banks | 8 chains of 3,762 to 3,770 flops, and the ECO bank alone 8 chains of 679 to 681, the three new flops per bank included | `make scan-shift-top`, `make eco-checks` (clean-1) |
 | Four-state reset, gate level (own check) | pass | FOUR_STATE PASS | FOUR_STATE PASS | as above |
-| SLVT share (own check) | at most 25% of cells | bank 0.06%, top 0.55%, unit 0.21% | bank 0.47%, top 0.55%, unit 0.49% | `make check-vt` |
+| SLVT share (own check) | at most 25% of cells | bank 0.06%, top 0.46%, unit 0.18% | bank 0.47%, top 0.46%, unit 0.47% | `make check-vt` (clean-1) |
 | Floorplan (own check) | the plan's targets | bank and top final databases meet all | bank and top final databases meet all | `make check-floorplan-final` (`runs/floorplan_final.txt`) |
-| ECO size | at most 2% of each level's cells added or moved | | bank 243 of 27,174 (0.89%), top 6 of 49,174 (0.01%) | `runs/bank_eco.rst`, `runs/top_eco.rst` |
-| Top routing | no violation | 0 router violations | 0 router violations | `runs/top_eco_timing.rst`, `runs/top_eco.rst` |
+| ECO size | at most 2% of each level's cells added or moved | | bank 243 of 27,174 (0.89%), top 5 of 48,712 (0.01%) | `runs/bank_eco.rst`, `runs/clean_rebuild.rst` |
+| Top routing | no violation | 0 router violations | 0 router violations | `runs/clean_rebuild.rst` |
 | RTL against netlist, equivalence | pass | both pass | both pass | sign-off `rtl`, `equiv` |
 | Response throughput | 1,000 beats per 1,000 cycles | `FIGURE rsp_beats_per_kcycle 1000` | 1000 | bench runs `workload` |
 | Header to first placement | at most 14 cycles | 11 cycles | 11 cycles | bench runs `latency`, `eco_latency` |
@@ -59,7 +63,7 @@ Every sign-off figure is from the runs at 865cf2c on 2026-12-25.
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7% and 90.0% at the top, three survivors | 29 of 30 and 18 of 20 (`runs/eco_bench.rst`) | sign-off `mutants` |
 | Bank size | 26,000 cells planned | 22,016 synthesized, 27,174 placed and routed; planned size corrected to 22,000 | 21,387 synthesized | bank-route-4 |
-| Top size, own cells | 14,000 cells planned | 31,419 synthesized, 49,174 after routing and the routed rounds | 49,180 | top-final-11 |
+| Top size, own cells | 14,000 cells planned | 31,419 synthesized, 48,712 after routing and the routed rounds | 48,717 | clean-1 (the flow's count, taps and fill aside) |
 
 Figures through the SRAMs rest on their typical-only Liberty and are estimates.
 
@@ -93,17 +97,11 @@ per class: the return path (`runs/top_return.rst`), the tie nets
 equivalence (`runs/top_rtl_equiv.rst`), the clock tree, hold and skew
 (`runs/top_clock.rst`), the routed ECO rounds and the last setup, slew and
 flat timing items (`runs/top_eco_timing.rst`), and the abstract against flat
-timing (`runs/bank_abstract.rst`). The ECO top's record is `runs/top_eco.rst`.
+timing (`runs/bank_abstract.rst`). The ECO top's record is `runs/top_eco.rst`,
+for the first ECO top; the rebuild of every level from a clean checkout, with
+the figures of the released tops, is `runs/clean_rebuild.rst`.
 
-Open, with its row in `signoff/pending`:
-- `make signoff` from a clean checkout to its end. Run clean-1 (commit
-  6b4a2e0, `runs/clean_rebuild.rst`) rebuilt the bank, the ECO bank and the top
-  through its detailed route equal to the release build, passed both bank
-  sign-offs and the bank scan shift, and finished the top final stage's slew,
-  clock, split and balance rounds. It was stopped in the timing round. The same
-  command resumes it there, followed by the ECO top, the top sign-offs and the
-  own checks. Until then the release databases remain those of 880bd6b, whose
-  base top (top-final-11) no single make command reproduces.
+Open: nothing; `signoff/pending` has no row.
 
 Fixed at 771e214: from 37309eb on, `eco/tb.patch` did not apply (hunk 2, in a
 section of the test plan that 37309eb had edited), so a clean `make signoff`
@@ -121,20 +119,23 @@ credit check's branch for a late copy that turns out dropped runs only in its
 self test on an RTL copy (in CI as step `credit-self`), since the RTL places
 every late copy that comes two or more cycles after the repost's header, and so
 no run on the RTL can take it (`tb/plan.rst`, section Known weaknesses); the
-final stage's split round ran at 4 threads (started by hand); the balance
-round decided its SLVT swaps before its own reroute; the bank view's scalar
-setup values are optimistic on slow inputs, and the top's timing round
+balance round decided its SLVT swaps before its own reroute; the bank view's
+scalar setup values are optimistic on slow inputs, and the top's timing round
 corrects them from a flat run of the database it starts from, so the raised
 values are those of the slews before the round (pessimistic where the round
-sharpened a slew); the top's margins are thin (+11.9 ps setup, +8.2 ps hold at
-sign-off; flat hold +2.0 ps at FF in the base, +1.4 ps in the ECO).
+sharpened a slew); the slew-fix step reads the SDC before the SPEF, so the
+timing figures it prints are not sign-off's (it swaps by slew alone;
+`runs/clean_rebuild.rst`); the whole top final stage has been run once from
+a clean checkout, so that a second clean build repeats it byte for byte is
+not shown; the top's margins are thin (+8.2 ps setup, +9.6 ps hold at
+sign-off; flat hold +1.6 ps at FF in the base, +1.9 ps in the ECO).
 
 ## Use
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: function checks of both levels (lock, design, bench, coverage, mutants), the credit check's self test, the ECO patches applied to a copy of the base, the four-state check with its self test, the bank flow through placement with its checks, early sign-off of both levels, and the floorplan checks with their self test |
-| `make signoff` | both revisions of every level from a clean checkout to GDS, every sign-off and our own checks, with the ECO bank beside the base top and the base top's checks beside the ECO top; one log a step in `build/logs/signoff`; a stopped top final stage resumes at its round |
+| `make signoff` | both revisions of every level from a clean checkout to GDS, every sign-off under the release bars (`BARS=` for without) and our own checks, with the ECO bank beside the base top and the base top's checks beside the ECO top; one log a step in `build/logs/signoff`; a stopped top final stage resumes at its round; about 8 hours on 15 cores |
 | `make eco-rtl`, `make eco-bench`, `make eco-loop-compare` | the ECO revision's RTL and bench on a patched copy in `build/eco`, its bench runs and loop comparison |
 | `make eco-bank`, `make eco-top` | the ECO revision of each level from the base's final database |
 | `make eco-checks` | our own checks on the ECO revision |
