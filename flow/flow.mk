@@ -1,8 +1,12 @@
 # Physical flow for rru_bank and rru_top, synthesis to placement
 
-# Four threads a run, eight for detailed routing: results repeat at a fixed count.
+# Four threads a run, eight for the sessions that route: results repeat at a
+# fixed count. The detailed router itself runs at DRT_THREADS, since its result
+# does not depend on the count (flow/lib/detail_route.tcl).
 THREADS ?= 4
 export THREADS
+DRT_THREADS ?= 14
+export DRT_THREADS
 OPENROAD = openroad -threads $(THREADS) -no_splash -exit
 BANK_BUILD ?= build/rru_bank
 TOP_BUILD ?= build/rru_top

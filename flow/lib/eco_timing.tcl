@@ -317,7 +317,12 @@ global_route -end_incremental -congestion_report_file $build/6_eco_${step}_conge
 
 if {[dict size $rerouted]} {
     set_routing_layers -signal M2-$top_routing_layer
+    # the router alone at DRT_THREADS where given (flow/lib/detail_route.tcl)
+    if {[info exists ::env(DRT_THREADS)]} {
+        set_thread_count $::env(DRT_THREADS)
+    }
     detailed_route -output_drc $build/6_eco_${step}_route_drc.rpt -verbose 1
+    set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
     check_antennas
 }
 
