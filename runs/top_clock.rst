@@ -224,3 +224,78 @@ input ports rose, and the timing round put hold buffers on inputs that also carr
 setup budget (127 ps on ``cpl_ready``). Setup then missed by 48.1 ps at SS on
 11 endpoints from ``cpl_ready`` (``runs/top_eco_timing.rst``). That chain of cause was not checked path by
 path.
+
+Why the routed timing round adds over 1,500 cells (diagnosis)
+-------------------------------------------------------------
+
+The plan was to repair hold before detailed routing, so that the routed ECO
+has only a few paths left. In run clean-1 that did not hold: the global-route
+stage's hold repair read +12.0 ps in its own view, but after its second
+global route the stage ended with hold -73.1 ps at FF (TNS -25.1 ns), and
+the final stage's timing round added 1,562 cells after routing, almost all
+hold buffers on the paths into the merge registers (``runs/clean_rebuild.rst``).
+The stage's worst hold path (``build/rru_top/5_1_grt_timing.rpt``):
+
+.. code-block:: text
+
+   clock pin of plc_tdata[3]_reg (egress output gate)   367.1 ps at FF
+   clock pin of merge_data[323]_reg (merge gate)         468.6 ps at FF
+   clkbuf_leaf_20_u_merge.merge_clk/Y                     89.6 ps of it in the leaf stage
+   slack                                                 -73.1 ps
+
+The tree's balance (``flow/rru_top/clock_balance.tcl``) and the clock stage's
+repair judge every arrival with placement estimates of the clock wires (all
+on M5, 19 ohm/um). ``scripts/clock_groups.tcl`` times the clock stage's
+database (``build/rru_top/4_cts.odb`` of clean-1) at FF with those estimates,
+and again after a global route of its own session on the router's layers (M4
+to M7, with 12 ohm/um on M6 and M7); mean arrivals by flop group, ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Flops
+     - Placement estimate
+     - Global route
+     - Change
+   * - register tree (ungated)
+     - 4,302
+     - 440.1
+     - 389.8
+     - -50.3
+   * - return registers beside the banks
+     - 1,536
+     - 488.5
+     - 409.0
+     - -79.5
+   * - behind the egress gates
+     - 1,965
+     - 460.5
+     - 424.8
+     - -35.7
+   * - behind the merge gate
+     - 565
+     - 447.3
+     - 448.8
+     - +1.5
+   * - bank clock pins
+     - 4
+     - 306.1
+     - 295.3
+     - -10.8
+
+The register tree's long upper nets come 50 to 80 ps earlier on the router's
+layers, while the chains that the balance hangs the gates on, buffered every
+150 um or less, change little. So groups that the balance set together on the
+estimates spread by up to about 80 ps once routed, and the merge flops come
+last: the hold from the return and egress registers into the merge is what
+the routed timing round then repairs, with about 1,000 endpoints.
+
+Not done, and so listed as a weakness in the README: balancing on routed
+parasitics, for example a global route inside the clock stage and a second
+pass of the balance with each hung pin's target corrected by its own
+difference between the two views, after which the hold repair at global route
+would stand after detailed routing. Also not explained: the same script run on
+the global-route stage's database (``5_1_grt.odb``, a global route of its own
+after the stage's) reads the merge flops at 405.2 ps mean and 426.0 ps at
+most, against 468.6 ps for ``merge_data[323]_reg`` in the stage's own report.
