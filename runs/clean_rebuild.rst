@@ -1,5 +1,208 @@
-Rebuild from a clean checkout (clean-1)
-=======================================
+Rebuild from a clean checkout (clean-2, and clean-1 before it)
+==============================================================
+
+Run clean-2: one command
+------------------------
+
+``make signoff`` was started on 2026-12-25 at 22:25 UTC in a fresh clone of
+59461a5 (``/var/cache/valerian-rru/clean2/main``), with an empty build folder
+(``/var/cache/valerian-rru/build2``) and a copy of the locked limits beside the
+clone, on the 15-core machine, and ran as one command, untouched, to its end
+at 03:44 on 2026-12-26. Nothing was built by hand or copied in, and the
+record (``runs/signoff.csv``) was not written: the sign-offs ran under the
+release bars and compared their figures with the record that clean-1 wrote.
+
+59461a5 differs from the commit of clean-1's last command (33746e2) in one
+respect: the detailed router runs at 14 threads (``DRT_THREADS``), and every
+other step of each session at its old count (4, and 8 in the sessions that
+route). Before the change, the bank's detailed route was run again from
+clean-1's global-route database at 14 threads, outside the flow, and its
+database equalled clean-1's byte for byte, in 10 min 49 s against 23 min 50 s
+at 8 threads. In clean-2 every router run gave the same violation counts,
+pass by pass, as in clean-1 (the top's route 28,622, 7,346, 6,063, ...; the
+timing round 14,271, 3,967, 3,108, ... to 0 in its 33rd pass).
+
+What it gave:
+
+* ``SIGNOFF PASS rru_bank`` (29 passed), ``SIGNOFF PASS rru_bank-eco`` (30)
+  and ``SIGNOFF PASS rru_top`` (31) under the release bars, and every own check
+  of the base on the same data: scan shift of the bank and of the top through
+  every chain, four-state reset at gate level, flat timing, bank boundary
+  skew, Vt share, floorplan and IR sum. The check lines of each sign-off and
+  the result lines of each own check are those of clean-1, line for line
+  (times aside), so the figures of the README's table stand for both runs.
+* The ECO top did not build. Its routed timing round was in the first pass
+  of its detailed route, at 14 threads and 26 GB, beside the base top's
+  sign-off, when the kernel ended it for want of memory (``Out of memory:
+  Killed process ... (openroad.bin) ... anon-rss:27372424kB``), 19 minutes in.
+  So ``signoff-top-eco`` and the ECO revision's own checks did not run, and
+  the command ended ``signoff: failed: eco-top,eco-checks``. In clean-1 the
+  same router ran at 8 threads beside the same sign-off, with a peak of
+  26.4 GB, and finished.
+
+The fix is in ``scripts/signoff_all.sh``: the ECO top's router now runs
+beside the base's own checks that read no sign-off report (scan shift,
+four-state, boundary, Vt, floorplan), the two tops' sign-offs run side by
+side after it, as they did in clean-1's third command, and flat timing, which
+runs four sessions of about 3.6 GB each (seen in clean-2), the IR sums and
+the ECO revision's own checks come after the sign-offs. That order has been
+run only with stand-in commands, which checked the order of the steps and
+that a failed ECO top leaves its sign-off and checks out and fails the run;
+it has not been run on the design.
+
+Stage outputs against clean-1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/compare_builds.sh`` on the two build folders (files byte for byte,
+leaving out the SPEF's date line and the GDS time stamps): 43 stage outputs
+are equal, among them every database, netlist, DEF, SPEF and GDS of the bank,
+the ECO bank and the base top from synthesis to the final stage, the bank's
+and the ECO bank's LEF and Liberty views, the scan chain listings and the feed
+points. The top's whole final stage, all six rounds, thus repeated byte for
+byte. What differs:
+
+.. code-block:: text
+
+   rru_bank/3_place.odb: differs
+   eco/rru_top/6_final.odb: only in clean-1's build
+   eco/rru_top/6_final.v: differs (clean-2's is the base's copy, left when the round stopped)
+   eco/rru_top/6_final.def: only in clean-1's build
+   eco/rru_top/6_final.spef: differs (the same)
+   eco/rru_top/6_final.gds: only in clean-1's build
+
+The bank's placement database differs from clean-1's in two inverters'
+orientations (``_21110_`` and ``_21157_``, MX in clean-2 and R180 in clean-1,
+at the same places); the scan stage sets them again, and ``3_scan.odb`` and
+everything after it are equal. In clean-1 one of them (``_21110_``) differed
+from the first release build in the same way. Which step picks the
+orientation, and why it changes between runs at the same thread count, was
+not looked into.
+
+Steps and verdicts
+~~~~~~~~~~~~~~~~~~
+
+As printed (the failing step's excerpt of its log, which the table above
+quotes, left out):
+
+.. code-block:: text
+
+   MAKE="make" SIGNOFF="signoff"  bash scripts/signoff_all.sh
+   == final-bank: make final-bank (started 22:25)
+   == final-bank: pass (17 min)
+   == abstract-bank: make abstract-bank (started 22:42)
+   == abstract-bank: pass (1 min)
+   == final-top: make final-top feed-points (started 22:43)
+   == eco-bank: make eco-bank build/eco/rru_bank/rru_bank.json (started 22:43)
+   == eco-bank: pass (61 min)
+   == signoff-bank: signoff run signoff/rru_bank.toml --release (started 23:45)
+   == signoff-bank: pass (5 min)
+      signoff-bank: SIGNOFF PASS rru_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   == signoff-bank-eco: signoff run signoff/rru_bank_eco.toml --release (started 23:50)
+   == signoff-bank-eco: pass (8 min)
+      signoff-bank-eco: SIGNOFF PASS rru_bank-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   == scan-shift-bank: make scan-shift-bank (started 23:59)
+   == scan-shift-bank: pass (1 min)
+      scan-shift-bank: SCAN SHIFT PASS
+   == final-top: pass (262 min)
+   == signoff-top: signoff run signoff/rru_top.toml --release (started 03:05)
+   == eco-top: make eco-top build/eco/rru_top/rru_top.json (started 03:05)
+   == eco-top: FAIL (19 min), last lines of build/logs/signoff/eco-top.log:
+   == signoff-top: pass (25 min)
+      signoff-top: SIGNOFF PASS rru_top: 31 passed; not applicable: frozen, antenna, faults
+   == scan-shift-top: make scan-shift-top (started 03:31)
+   == scan-shift-top: pass (6 min)
+      scan-shift-top: SCAN SHIFT PASS
+   == four-state: make four-state NETLISTS='build/rru_top/6_final.v build/rru_bank/6_final.v' (started 03:37)
+   == four-state: pass (2 min)
+      four-state: FOUR_STATE PASS
+   == flat-sta: make flat-sta (started 03:39)
+   == flat-sta: pass (1 min)
+      flat-sta: FLAT_STA PASS
+   == check-boundary: make check-boundary (started 03:41)
+   == check-boundary: pass (1 min)
+      check-boundary: check_boundary: every figure within its bar
+   == check-vt: make check-vt (started 03:43)
+   == check-vt: pass (0 min)
+      check-vt: check_vt: every level within 25.0% SLVT
+   == check-floorplan: make check-floorplan-final (started 03:43)
+   == check-floorplan: pass (1 min)
+      check-floorplan: check_floorplan: all targets met on build/rru_bank/6_final.odb
+      check-floorplan: check_floorplan: all targets met on build/rru_top/6_final.odb
+   == ir-sum: make ir-sum (started 03:44)
+   == ir-sum: pass (0 min)
+      ir-sum: ir_sum: both rails within 3.0%
+   == eco-checks: not run, the ECO revision was not built
+   signoff: failed: eco-top,eco-checks
+
+Times
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time (UTC)
+     - Duration
+     - clean-1, at 8 router threads
+   * - bank to GDS, views
+     - 22:25 to 22:43
+     - 18 min (router 11 min)
+     - 35 min
+   * - top synthesis to the clock tree with repair
+     - to 22:53
+     - 10 min
+     - 14 min
+   * - top global route with repair
+     - to 23:09
+     - 16 min
+     - 24 min
+   * - top detailed route
+     - to 23:47
+     - 38 min (router 36 min, peak 24.7 GB)
+     - 70 min
+   * - top final stage: fill, views, slew fix
+     - to 23:50
+     - 3 min
+     - 4 min
+   * - clock round
+     - to 00:12
+     - 22 min (router 17 min; the bank sign-offs beside it)
+     - 31 min
+   * - split round
+     - to 00:31
+     - 19 min (router 14 min)
+     - 29 min
+   * - balance round
+     - to 00:48
+     - 17 min (router 13 min)
+     - 27 min
+   * - timing round
+     - to 02:42
+     - 114 min (router 1 h 45 min, 33 passes, peak 28.6 GB)
+     - 140 min
+   * - second timing round
+     - to 03:06
+     - 24 min (router 16 min, 9 passes)
+     - 34 min
+   * - ECO bank beside the top, then both bank sign-offs and the scan shift
+     - 22:43 to 00:00
+     - 77 min
+     - 90 min
+   * - base top sign-off, beside the ECO top until its router was ended
+     - 03:05 to 03:31
+     - 25 min
+     - 25 min (clean-1's second command)
+   * - ECO top, until its router was ended
+     - 03:05 to 03:24
+     - 19 min
+     - 41 min to its end
+   * - base top's own checks
+     - 03:31 to 03:44
+     - 13 min
+     - 16 min
+
+Run clean-1: three commands in one folder
+-----------------------------------------
 
 ``make signoff`` was started on 2026-12-25 at 10:23 UTC in a fresh clone of
 29a1dae with an empty build folder (``/var/cache/valerian-rru/clean``), on the
@@ -60,7 +263,7 @@ TNS reads -16,501 ps here and -16,692 ps in the old log, because the round's
 script has read the SDC after the SPEF since 865cf2c.
 
 First command: steps and verdicts
----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` from 10:23 to its stop at 15:33, as printed:
 
@@ -81,7 +284,7 @@ reference copy of the locked limits beside it; from the second command on it
 had one, and the check ran.
 
 Second command: steps and verdicts
-----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` from 15:51 to 20:13 on the same folder, at bf40ba3, as printed
 (the failing step's last lines, which the log repeats, left out):
@@ -154,7 +357,7 @@ in a run of your own"). The banks' databases are those of the first release
 build, whose record stands.
 
 Third command: steps and verdicts
----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` from 20:40 to 21:42 on the same folder, at 33746e2, which runs
 the four sign-offs under the release bars and carries the renewed record.
@@ -207,7 +410,7 @@ check ran again. As printed:
    signoff: every step passed
 
 Times
------
+~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -280,7 +483,7 @@ Times
      - under a minute
 
 Top final stage
----------------
+~~~~~~~~~~~~~~~
 
 Each round's own figures after its extraction, against the same round of
 top-final-10 (whose split round ran at 4 threads):
@@ -355,7 +558,7 @@ at SS (``u_retire.head[3][0]_reg`` to ``u_retire.cpl_error_reg``) and hold
 +9.6 ps at FF (``return_data[1718]_reg`` to ``merge_data[182]_reg``).
 
 Figures of the rebuilt tops
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off and own checks, on the rebuilt base top over bank-route-4 and the
 rebuilt ECO top over the ECO bank (the second and third commands read the
@@ -410,7 +613,7 @@ but its printed figures are not sign-off's. The script was not changed in this
 run, since it is an input of the top's final stage.
 
 Not checked
------------
+~~~~~~~~~~~
 
 * The bank's ``3_place.odb`` differs from the first release build's in two
   bytes: one inverter (``_21110_``, INVx1) stands at the same place in both,

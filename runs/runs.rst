@@ -262,6 +262,17 @@ routing. Figures that rest on the SRAMs' typical-only Liberty are estimates.
      - 0 router violations; sign-off drc, lvs and routing pass
      - top 48,712 cells, ECO top 48,717 (5 added), taps and fill aside
      - ``clean_rebuild.rst``, ``signoff_*_summary.txt``
+   * - clean-2
+     - ``rru_bank``, ECO bank, ``rru_top``, ECO top
+     - 20730c5, 59461a5 (the detailed router at 14 threads)
+     - one make signoff from a clean checkout with an empty build folder, left alone, 2026-12-25 22:25 to 2026-12-26 03:44 UTC: bank, ECO bank and base top equal to clean-1's byte for byte through GDS (the top's final stage in 4 h 22 min); SIGNOFF PASS rru_bank, rru_bank-eco and rru_top under the release bars and every own check of the base, with clean-1's lines; the ECO top's router, at 14 threads beside the base top's sign-off, ended by the kernel for want of memory, so the ECO top was not built and the command failed on eco-top and eco-checks
+     - +8.2 (base top)
+     - 0
+     - +9.6 at FF (base top)
+     - 0
+     - 0 router violations; sign-off drc, lvs and routing pass (base)
+     - top 48,712 cells, taps and fill aside
+     - ``clean_rebuild.rst``
 
 Function and loop records:
 

@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # make signoff: every level of both revisions to GDS, the sign-off of each and
 # our own checks. Work that needs nothing from the other branch runs beside it:
-# the ECO bank and the bank's sign-offs while the base top is built, and the
-# base top's sign-off and own checks while the ECO top is built. Each step's
+# the ECO bank and the bank's sign-offs while the base top is built, the base
+# top's own checks while the ECO top is built, and the two tops' sign-offs. Each step's
 # output goes to build/logs/signoff/STEP.log; its verdict lines are printed when
 # it ends, and the run ends with one line naming every step that failed.
 set -uo pipefail
@@ -64,30 +64,40 @@ step final-top "$MAKE final-top feed-points"
 wait $bank_pid
 failed final-top && finish
 
-# 3. the ECO top and its sign-off; beside it, the base top's sign-off and the
-# own checks of the base
-eco_branch() {
+# 3. the ECO top beside the base's own checks that read no sign-off report;
+# then both tops' sign-offs side by side; then flat timing and the IR sums,
+# and the ECO revision's own checks, which share work folders with the base's.
+# The ECO top's router runs beside no sign-off: in run clean-2, at 14 threads
+# beside the base top's sign-off, the kernel ended it for want of memory
+# (runs/clean_rebuild.rst).
+eco_built() { ! failed eco-bank && ! failed eco-top; }
+eco_top_step() {
   failed eco-bank && return
   step eco-top "$MAKE eco-top build/eco/rru_top/rru_top.json"
-  failed eco-top || step signoff-top-eco "$SIGNOFF run signoff/rru_top_eco.toml $BARS"
 }
-eco_branch &
+eco_top_step &
 eco_pid=$!
-step signoff-top "$SIGNOFF run signoff/rru_top.toml $BARS"
 step scan-shift-top "$MAKE scan-shift-top"
 step four-state "$MAKE four-state NETLISTS='build/rru_top/6_final.v build/rru_bank/6_final.v'"
-step flat-sta "$MAKE flat-sta"
 step check-boundary "$MAKE check-boundary"
 step check-vt "$MAKE check-vt"
 step check-floorplan "$MAKE check-floorplan-final"
-step ir-sum "$MAKE ir-sum"
 wait $eco_pid
 
-# 4. the own checks of the ECO revision, which share work folders with the base's
-if failed eco-bank || failed eco-top; then
+step signoff-top "$SIGNOFF run signoff/rru_top.toml $BARS" &
+base_pid=$!
+if eco_built; then
+  step signoff-top-eco "$SIGNOFF run signoff/rru_top_eco.toml $BARS"
+fi
+wait $base_pid
+step flat-sta "$MAKE flat-sta"
+step ir-sum "$MAKE ir-sum"
+
+# 4. the own checks of the ECO revision
+if eco_built; then
+  step eco-checks "$MAKE eco-checks"
+else
   echo "eco-checks" >> "$logs/failed"
   echo "== eco-checks: not run, the ECO revision was not built"
-else
-  step eco-checks "$MAKE eco-checks"
 fi
 finish

@@ -29,6 +29,22 @@ base top (top-final-11) no single make command rebuilt. The hand-off views of
 both revisions are built by `make handoff` from these databases.
 `signoff/pending` has no row.**
 
+**A second rebuild, run clean-2, was one `make signoff` from a clean checkout
+of 59461a5 (the detailed router at 14 threads, whose result does not depend
+on the count) with an empty build folder, left alone from 2026-12-25 22:25 to
+2026-12-26 03:44 UTC. In that one command `SIGNOFF PASS rru_bank`, `SIGNOFF
+PASS rru_bank-eco` and `SIGNOFF PASS rru_top` under the release bars, and every
+own check of the base passed on the same data; every stage output of the
+base and of both banks equals clean-1's byte for byte (the SPEF's date line
+and the GDS time stamps aside, and two inverters' orientations in the bank's
+placement database, which the scan stage sets again). The ECO top did not
+build: its router, at 14 threads beside the base top's sign-off, was ended by
+the kernel for want of memory, so the command ended "failed: eco-top,
+eco-checks". `make signoff` now runs the ECO top's router beside the base's
+light own checks only, and the two tops' sign-offs after it; that order has
+been run with stand-in commands only, not on the design
+(`runs/clean_rebuild.rst`).**
+
 ## Targets and results
 
 Base is the top of run clean-1 over bank-route-4; ECO is clean-1's ECO top
@@ -125,9 +141,16 @@ corrects them from a flat run of the database it starts from, so the raised
 values are those of the slews before the round (pessimistic where the round
 sharpened a slew); the slew-fix step reads the SDC before the SPEF, so the
 timing figures it prints are not sign-off's (it swaps by slew alone;
-`runs/clean_rebuild.rst`); the whole top final stage has been run once from
-a clean checkout, so that a second clean build repeats it byte for byte is
-not shown; the top's margins are thin (+8.2 ps setup, +9.6 ps hold at
+`runs/clean_rebuild.rst`); hold is repaired after detailed routing, not before it: the
+routed timing round adds 1,562 cells, nearly all hold buffers into the merge
+registers, because the clock balance judges arrivals on placement estimates
+and on the router's layers the register tree comes 50 to 80 ps earlier while
+the merge flops stay (`runs/top_clock.rst`, last section); so the plan's aim
+of a routed ECO with only a few paths left is not met, and the top's final
+stage takes four hours at 14 router threads; the ECO top has been rebuilt
+only in clean-1, not by one command; the bank's placement sets two
+inverters' orientations differently from run to run (no effect after the scan
+stage, not looked into); the top's margins are thin (+8.2 ps setup, +9.6 ps hold at
 sign-off; flat hold +1.6 ps at FF in the base, +1.9 ps in the ECO).
 
 ## Use
@@ -135,7 +158,7 @@ sign-off; flat hold +1.6 ps at FF in the base, +1.9 ps in the ECO).
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: function checks of both levels (lock, design, bench, coverage, mutants), the credit check's self test, the ECO patches applied to a copy of the base, the four-state check with its self test, the bank flow through placement with its checks, early sign-off of both levels, and the floorplan checks with their self test |
-| `make signoff` | both revisions of every level from a clean checkout to GDS, every sign-off under the release bars (`BARS=` for without) and our own checks, with the ECO bank beside the base top and the base top's checks beside the ECO top; one log a step in `build/logs/signoff`; a stopped top final stage resumes at its round; about 8 hours on 15 cores |
+| `make signoff` | both revisions of every level from a clean checkout to GDS, every sign-off under the release bars (`BARS=` for without) and our own checks, with the ECO bank beside the base top and the base top's checks beside the ECO top; one log a step in `build/logs/signoff`; a stopped top final stage resumes at its round; 4 h 40 min to the base top's GDS on 15 cores (run clean-2), about 6 hours in all by estimate, since clean-2 did not build the ECO top |
 | `make eco-rtl`, `make eco-bench`, `make eco-loop-compare` | the ECO revision's RTL and bench on a patched copy in `build/eco`, its bench runs and loop comparison |
 | `make eco-bank`, `make eco-top` | the ECO revision of each level from the base's final database |
 | `make eco-checks` | our own checks on the ECO revision |
