@@ -124,6 +124,7 @@ $(BANK_BUILD)/6_final.def $(BANK_BUILD)/6_final.v $(BANK_BUILD)/6_final.spef: $(
 # the DEF's folder, where KLayout looks for them. The SRAMs have no layout
 # and stay empty cells.
 $(BANK_BUILD)/klayout.lyt: $(ASAP7)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
 	python3 $(ORFS_UTIL)/generate_klayout_tech.py --template $< --output $@ --reference-dir $(BANK_BUILD) \
 	    --lef-files $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    $(ASAP7)/lef/fakeregfile_128x64.lef
@@ -217,6 +218,7 @@ bank-input-slack-top-run:
 $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef: $(TOP_BUILD)/6_final.odb ;
 
 $(TOP_BUILD)/klayout.lyt: $(ASAP7)/KLayout/asap7.lyt $(BANK_BUILD)/rru_bank.lef
+	@mkdir -p $(@D)
 	python3 $(ORFS_UTIL)/generate_klayout_tech.py --template $< --output $@ --reference-dir $(TOP_BUILD) \
 	    --lef-files $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    $(ASAP7)/lef/fakeregfile_128x64.lef $(ASAP7)/lef/fakeregfile_64x64.lef $(BANK_BUILD)/rru_bank.lef
