@@ -405,9 +405,12 @@ exist at both levels and ``scan_out`` is driven low, so the chains are the flow'
 Size and tags per bank
 ----------------------
 
-The register inventory below is counted from the RTL and agrees with the flop
-counts of the first synthesis (our own flow, SS libraries, before scan swap and
-placement). Cells are those of that synthesis, SRAMs and banks aside.
+The register inventory below comes from the released synthesis (our own flow,
+SS libraries, before scan swap and placement, run clean-3 of release 1.0). The
+bank's registers are counted from the RTL. The top's are grouped by unit from
+the register names in its netlist, where a register that drives a unit's
+output takes that output's name. Cells are those of the same synthesis, SRAMs
+and banks aside.
 
 .. list-table::
    :header-rows: 1
@@ -421,25 +424,31 @@ placement). Cells are those of that synthesis, SRAMs and banks aside.
        32 contexts of valid, base PSN, count and error bit (1,024); post stages (about 410);
        sideband, offset and control of each stage and the row pre-read (about 420)
      - 5,437
-     - 22,020
+     - 22,016
    * - ``rru_top``
-     - retire lists: next pointer, done and error per tag, heads, head successors and
-       tails per class (1,492); staging egress with bypass and output registers (1,313);
-       ingress (628); merge (574); dispatch (568); counters and APB (435); post unit (331)
-     - 5,338
-     - 23,709
+     - staging egress with bypass and output registers (1,966); return registers
+       beside the banks (1,706); retire lists with heads, head successors and tails
+       per class (1,492); merge (1,132); ingress (629); dispatch (about 575);
+       counters and APB (435); post unit (398); reset and the rest (about 40)
+     - 8,375
+     - 31,419
 
 The bank's count moves with ``TAGS_PER_BANK`` by about 180 cells per tag (row,
 context and their muxes). The plan estimated 26,000 cells for the bank with 32
-tags. At the largest allowed value, 32, synthesis gives 22,020, so 32 comes
+tags. At the largest allowed value, 32, synthesis gives 22,016, so 32 comes
 nearest to the estimate and is the value in the package. The bank's planned size
-is corrected to 22,000 cells. The top's own logic comes to 23,700 cells against
-the estimated 14,000, mainly because the retire lists with their head
-successors take about 10,000 cells and the egress skid register about 1,700. Its
-planned size is corrected to 23,700.
-Placement adds buffers, taps and repair cells: 24,462 cells in the placed bank.
-With four banks the unit holds about 120,000 placed cells. Routed, the bank holds
-27,174 cells and the top 35,582 of its own, 144,262 in all (top-route-1).
+is corrected to 22,000 cells.
+
+The top's own logic comes to 31,419 cells against the estimated 14,000. The
+retire lists with their head successors take about 10,000 cells and the egress
+staging about 1,700. The return registers beside each bank's south pins,
+which took the banks' returns off the path across the die into the merge,
+hold 1,706 flops. The top's planned size is corrected to 31,400 cells.
+
+Placement, scan, the clock tree and timing repair add buffers, taps and repair
+cells. In release 1.0 (run clean-3) the routed bank holds 27,174 cells and the
+routed top 48,712 of its own, taps and fill aside. The unit therefore holds
+about 157,400 placed cells, against the requirements' estimate of about 118,000.
 
 Floorplan
 ---------

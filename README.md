@@ -70,7 +70,7 @@ bank. Every sign-off figure is from clean-3's sign-off runs on 2026-12-26
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7% and 90.0% at the top, three survivors | 29 of 30 and 18 of 20 (`runs/eco_bench.rst`) | sign-off `mutants` |
 | Bank size | 26,000 cells planned | 22,016 synthesized, 27,174 placed and routed; planned size corrected to 22,000 | 21,387 synthesized | bank-route-4 |
-| Top size, own cells | 14,000 cells planned | 31,419 synthesized, 48,712 after routing and the routed rounds | 48,717 | clean-1 (the flow's count, taps and fill aside) |
+| Top size, own cells | 14,000 cells planned | 31,419 synthesized, 48,712 after routing and the routed rounds; planned size corrected to 31,400, about 157,400 placed cells in the unit against the estimate of about 118,000 | 48,717 | clean-1 (the flow's count, taps and fill aside) |
 
 Figures through the SRAMs rest on their typical-only Liberty and are estimates.
 
