@@ -15,6 +15,7 @@ SIGNOFF ?= signoff
 -include flow/checks.mk
 -include flow/flat_sta.mk
 -include flow/eco.mk
+-include formal/formal.mk
 -include flow/eco_layout.mk
 -include flow/eco_top.mk
 -include flow/handoff.mk

@@ -202,3 +202,15 @@ followed top-route-1. Bench runs are named as in the test plan (``+test=NAME``).
      - The section is to give the key table's address path; it fits with
        +367 ps of setup on placement estimates.
      - top placement timing
+   * - P2
+     - In the ECO revision, a fault that holds ``error_seen`` at 0 survives the
+       ECO bank's mutant draw (survivor 92). That the bit is never 1 when
+       ``done`` reads it had been argued from the RTL only.
+     - low
+     - No RTL change. A formal proof shows that in every bank of the ECO top
+       ``error_seen`` is never 1 in a cycle with ``done`` at 1, so the fault has
+       no visible effect. It rests on the ingress framing every response, which
+       is proved on the top. A bank alone with unframed input does not have the
+       property.
+     - ``make eco-formal`` (unbounded, abc pdr) and ``make eco-formal-selftest``;
+       ECO bench record (section Error-seen proof)

@@ -301,3 +301,147 @@ Not run
 * The protocol models with the revision's rule. The models document only the
   base rules.
 * The ECO runs on seeds other than 1 in an optimized build.
+
+Error-seen proof
+----------------
+
+Survivor 92 is now settled by a formal proof on the patched copy. In every bank
+of the ECO top, ``error_seen`` is never 1 in a cycle where ``done`` is 1. Its
+only reader is ``loop_error <= done && (error_seen || context_syndrome_error)``,
+so the stuck-at-0 fault has no visible effect. The proof is unbounded, and the
+RTL is unchanged. It found no case in the revision, so no bench run was added.
+
+The bank alone, with every input free, does not have the property. Its first
+counterexample is a beat with ``rsp_first`` low right after reset. The verdict
+held in the loop then has its reset value (neither stale nor a duplicate), so
+the beat lands on a row that no post header has written and reads an error bit
+that no header has cleared. The ingress never sends such a stream, so we split
+the check in two. The bank is checked with one rule at its pins taken as given,
+and the rule is proved on the top. The rule is that a first beat arrives only
+when no response is open, and every later beat of a response, up to its last,
+carries the tag and syndrome of its first beat. Both parts bind one checker
+(``formal/eco_bank_check.sv``) into ``rru_bank``, which asserts the rule in the
+first part and assumes it in the second.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Design
+     - Checked
+     - Engine
+     - Result
+     - Time (s)
+   * - ``framing``
+     - ``rru_top`` with ``drop_return`` and ``pop`` free (277 state bits,
+       clock stepped as a signal)
+     - the rule at the pins of all four banks
+     - ``abc pdr``
+     - PASS
+     - 2
+   * - ``proof``
+     - ``rru_bank`` with every input free and the rule assumed (2,396 state
+       bits)
+     - ``done`` and ``error_seen`` never 1 together
+     - ``abc pdr``
+     - PASS
+     - 102
+   * - ``witness``
+     - as ``proof``
+     - an error close that completes a request, a clean completion, and a
+       duplicate that reads ``error_seen`` as 1, each reached
+     - ``smtbmc yices``, depth 12
+     - PASS
+     - 5
+
+The cuts only widen what the checks see. The credit returns can only hold
+``rsp_tready`` low, so free values cover every credit pattern, and the merge,
+egress and staging buffer drop out of the framing model. The bank's post pins
+are free in ``proof``, which covers anything ``rru_post`` sends. No SRAM is cut.
+The segment table's macros feed only ``plc_offset``, so they fall outside the
+cone of the checks together with the payload registers.
+
+Both runs start from an arbitrary state, and the checks start once the bank's
+``rst_n`` has been low at two edges in a row. In the top, ``bank_reset_n`` and
+``ingress_reset_n`` are loaded from the same stage and are equal from the first
+edge on, so such a reset clears the ingress, dispatch and bank together. Every
+reset of the top holds them low for at least two edges, and later resets are
+left free. The rule is the only assumption of ``proof``, and ``framing`` proves
+it with none.
+
+The proof model has one clock. That is exact for the bank, whose clock gates
+drive only the payload registers, and the run stops if a latch or any clock
+other than ``clk`` is left in the model. The framing model keeps the clock gates
+of the ingress and dispatch registers, with the cell model of our own
+simulations, and steps the clock as a signal (sby ``multiclock on``). PDR needs
+no depth. ABC reported ``Property proved`` for both proofs, so each found an
+inductive invariant. A run that ends undecided or at its time limit (600 s for
+``framing``, 900 s for the bank) fails the check.
+
+.. code-block:: text
+
+   rm -rf build/eco_formal
+   make eco-rtl eco-formal
+
+   framing     PASS       2 s  response framing at every bank's pins, rru_top, abc pdr
+   proof       PASS     102 s  done and error_seen never both 1, rru_bank, abc pdr
+   witness     PASS       5 s  completions and an error-seen read reached, rru_bank, smtbmc depth 12
+   ECO_FORMAL PASS error_seen is never 1 when done is 1 in rru_bank of build/eco/rtl, unbounded (abc pdr), 110 s
+
+The whole check took 111 s on an up-to-date ``build/eco``, one solver at a
+time. An earlier run of the same proof took 90 s.
+As a cross-check we also ran the question once without the split, for
+``u_bank0`` in ``rru_top`` with the post bus and the credit returns free and
+``rst_n`` held low for the first four clock edges. It passed with ``abc pdr`` in
+1,109 s. That run is not part of ``make eco-formal``, and its files were not
+kept.
+
+``make eco-formal-selftest`` runs the same check on two bad inputs and passes
+only if each fails with a counterexample. It took 119 s. On the base RTL
+``framing`` passes and ``proof`` fails, because the base leaves a request open
+after a syndrome and a later landing completes it and reads the bit, as the
+base intends. PDR does not give the same counterexample in every run. The one
+below is from the self-test run recorded here, at the bank pins (the bank
+ignores the tag's bank bits, so tags 0x14 and 0x16 are both index 5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Bank pins
+     - Effect
+   * - 2
+     - post header, tag 0x14, PSN 0x0dc41e, count 2
+     - index 5 opened with segments 0 and 1 missing
+   * - 4
+     - one-beat response, tag 0x14, PSN 0x0dc41f, syndrome 6
+     - segment 1 lands and sets the error bit, the request stays open
+   * - 5
+     - one-beat response, tag 0x16, PSN 0x0dc41e, syndrome 6
+     - segment 0 lands and completes the request
+   * - 7
+     - none
+     - loop cycle of the beat of cycle 5, ``done`` and ``error_seen`` both 1
+
+``tests/cases/eco_syndrome_not_held.patch`` applies to a copy of the patched RTL
+and has the ingress pass on each beat's own syndrome instead of the first
+beat's. ``framing`` fails on it. In ``u_bank0`` a first beat with syndrome 4 in
+cycle 4 is followed in cycle 5 by a later beat of the same response with
+syndrome 0. ``proof`` still passes there, since the bank is unchanged.
+
+.. code-block:: text
+
+   make eco-formal-selftest
+
+   selftest: pass, base fails proof (error_seen_when_done) with a counterexample
+   selftest: pass, syndrome_not_held/check fails framing (framing) with a counterexample
+
+Not checked:
+
+* The netlists. The proof is on the RTL only.
+* The ASAP7 clock gate itself. ``framing`` uses the cell model of our
+  simulations in its place.
+* The bank outside ``rru_top``. A bank testbench that breaks the rule, for
+  example with a later beat and no first beat after reset, can reach a
+  completion that reads ``error_seen`` as 1, and there the proof does not apply.
+* ``make ci`` does not run the check.

@@ -120,8 +120,9 @@ rebased, and CI now applies both ECO patches (step `eco-patch`).
 
 Known weaknesses: mutant survivors (the bank's post-stage valid without its
 reset, `held_psn[0]` stuck at 0, a segment-table address constant in two
-banks; `tb/plan.rst`; and in the ECO bank's own draw `error_seen` stuck at 0,
-argued from the RTL to have no visible effect in the revision but not proved,
+banks; `tb/plan.rst`; in the ECO bank's own draw `error_seen` stuck at 0, which
+`make eco-formal` proves to have no visible effect in the ECO top, on the RTL
+only and for a bank whose responses are framed by the ingress,
 `runs/eco_bench.rst`); the return registers have no fence, since an exclusive
 region stopped global placement (GPL-0305); `reset_core` on seeds 3 and 5
 runs in sign-off as an extra bench, which counts for coverage and mutants but
@@ -162,6 +163,7 @@ sign-off; flat hold +1.6 ps at FF in the base, +1.9 ps in the ECO).
 | `make ci` | the test command: function checks of both levels (lock, design, bench, coverage, mutants), the credit check's self test, the ECO patches applied to a copy of the base, the four-state check with its self test, the bank flow through placement with its checks, early sign-off of both levels, and the floorplan checks with their self test |
 | `make signoff` | both revisions of every level from a clean checkout to GDS, every sign-off under the release bars (`BARS=` for without) and our own checks, with the ECO bank beside the base top and the base top's checks beside the ECO top; one log a step in `build/logs/signoff`; a stopped top final stage resumes at its round; 6 h 21 min in all on 15 cores (run clean-3), 4 h 58 min of it to the base top's GDS |
 | `make eco-rtl`, `make eco-bench`, `make eco-loop-compare` | the ECO revision's RTL and bench on a patched copy in `build/eco`, its bench runs and loop comparison |
+| `make eco-formal`, `make eco-formal-selftest` | the proof that the ECO bank never reads `error_seen` as 1 on a completion (SymbiYosys, abc pdr), and the same check failing on the base RTL and on an ingress that drops the held syndrome |
 | `make eco-bank`, `make eco-top` | the ECO revision of each level from the base's final database |
 | `make eco-checks` | our own checks on the ECO revision |
 | `make handoff` | the hand-off views of both revisions in `build/handoff` |
