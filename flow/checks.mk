@@ -21,3 +21,13 @@ ir-sum:
 
 physchecks-selftest:
 	bash scripts/physchecks_selftest.sh
+
+# Hold at FF by endpoint after the global-route stage against hold after
+# detailed routing, before the final stage's rounds change the netlist: the
+# worst endpoints of each may differ by 10 ps at most.
+.PHONY: hold-compare hold-compare-selftest
+hold-compare:
+	python3 scripts/hold_compare.py $(TOP_BUILD)/5_1_grt_hold.rpt $(TOP_BUILD)/6_final_hold.rpt
+
+hold-compare-selftest:
+	bash scripts/hold_compare_selftest.sh

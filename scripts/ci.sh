@@ -38,6 +38,7 @@ step synth-top      make synth-top
 step early-top      signoff run signoff/rru_top.toml --early build/rru_top/1_synth.v -j 4 --out build/ci/signoff-early-top
 step floorplan-bank make check-floorplan-bank
 step floorplan-self make check-floorplan-selftest
+step hold-compare-self make hold-compare-selftest
 
 if ((failed)); then
   echo "failed steps: ${failures[*]}"

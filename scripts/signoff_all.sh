@@ -31,7 +31,7 @@ step() {
     tail -n 15 "$logs/$name.log" | sed 's/^/   | /'
     echo "$name" >> "$logs/failed"
   fi
-  grep -E '^SIGNOFF |^(SCAN SHIFT|FOUR_STATE|FLAT_STA) |^check_|^ir_sum:|^eco-checks:' "$logs/$name.log" | sed "s/^/   $name: /" || true
+  grep -E '^SIGNOFF |^(SCAN SHIFT|FOUR_STATE|FLAT_STA|HOLD_COMPARE) |^check_|^ir_sum:|^eco-checks:' "$logs/$name.log" | sed "s/^/   $name: /" || true
 }
 
 failed() { [ -s "$logs/failed" ] && grep -qx "$1" "$logs/failed"; }
@@ -78,6 +78,7 @@ eco_top_step() {
 eco_top_step &
 eco_pid=$!
 step scan-shift-top "$MAKE scan-shift-top"
+step hold-compare "$MAKE hold-compare"
 step four-state "$MAKE four-state NETLISTS='build/rru_top/6_final.v build/rru_bank/6_final.v'"
 step check-boundary "$MAKE check-boundary"
 step check-vt "$MAKE check-vt"

@@ -29,3 +29,5 @@ report_clock_skew -setup
 report_clock_skew -hold
 report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded > $build/6_final_timing.rpt
 report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_expanded >> $build/6_final_timing.rpt
+# hold by endpoint, to hold the global route against the detailed one
+report_checks -path_delay min -scenes ff -group_path_count 10000 -endpoint_path_count 1 -format end > $build/6_final_hold.rpt

@@ -16,7 +16,11 @@ set_routing_layers -signal M2-$top_routing_layer -clock $clock_routing_layers
 set_global_routing_layer_adjustment M2-$top_routing_layer 0.20
 
 # Congestion stops the stage, so a written database has no overflow.
-global_route -congestion_iterations 50 -congestion_report_file $build/5_1_congestion.rpt -verbose
+set route_options {}
+if {[info exists route_critical_nets]} {
+    lappend route_options -critical_nets_percentage $route_critical_nets
+}
+global_route -congestion_iterations 50 -congestion_report_file $build/5_1_congestion.rpt -verbose {*}$route_options
 estimate_parasitics -global_routing
 report_figures "global route, before repair"
 
@@ -34,7 +38,20 @@ check_placement -verbose
 
 # The repaired netlist is routed afresh: an incremental route of its new
 # buffers ran for half an hour in overflow passes, where a full one converges.
-global_route -congestion_iterations 50 -congestion_report_file $build/5_1_congestion_repair.rpt -verbose
+global_route -congestion_iterations 50 -congestion_report_file $build/5_1_congestion_repair.rpt -verbose {*}$route_options
+
+# The detailed router follows this last route, so where the level asks for it
+# the repair runs again on it, and its few new nets are routed incrementally.
+if {[info exists repair_final_route] && $repair_final_route} {
+    estimate_parasitics -global_routing
+    report_figures "global route, before the second repair"
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build/5_1_congestion_final.rpt
+    check_placement -verbose
+}
 global_connect
 
 # ASAP7's technology LEF has no antenna rules, so this finds nothing today.
@@ -50,4 +67,6 @@ report_clock_skew -setup
 report_clock_skew -hold
 report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded > $build/5_1_grt_timing.rpt
 report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_expanded >> $build/5_1_grt_timing.rpt
+# hold by endpoint, to hold the global route against the detailed one
+report_checks -path_delay min -scenes ff -group_path_count 10000 -endpoint_path_count 1 -format end > $build/5_1_grt_hold.rpt
 write_db $build/5_1_grt.odb
