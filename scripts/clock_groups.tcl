@@ -10,11 +10,14 @@
 # banks, flops behind the egress gates, flops behind other gates, the rest of
 # the register tree, and the four bank clock pins.
 source flow/lib/session.tcl
+source flow/$level/clock.tcl
 read_db $env(DB)
 set ::clock_tree_built 1
 read_sdc $sdc_func
 source $platform/setRC.tcl
-set_routing_layers -signal M2-$top_routing_layer -clock M4-M7
+# the clock stage's wire estimate and the global-route stage's layers
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal M2-$top_routing_layer -clock $clock_routing_layers
 set_global_routing_layer_adjustment M2-$top_routing_layer 0.20
 
 proc groups {tag} {
@@ -49,6 +52,6 @@ proc groups {tag} {
 }
 estimate_parasitics -placement
 groups placement
-global_route -congestion_iterations 50 -allow_congestion
+global_route -critical_nets_percentage 0 -congestion_iterations 50 -allow_congestion
 estimate_parasitics -global_routing
 groups global_route

@@ -19,6 +19,38 @@ estimate_parasitics -placement
 set dbu [$block getDbUnitsPerMicron]
 set tap_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 
+# Upper clock nets carry a rule of their own with the default width and
+# spacing. The global router assigns layers to nets with a rule first, so these
+# nets get the clock layers before the signal nets fill them; without it the
+# merge gate's chain net ran 141 of its 230 um on M2 in a congested band.
+create_ndr -name clock_first
+set clock_first [$block findNonDefaultRule clock_first]
+
+proc mark_clock_first {} {
+    set marked 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+            continue
+        }
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set loads -1
+                break
+            }
+            incr loads
+        }
+        if {$loads > 0} {
+            $net setNonDefaultRule $::clock_first
+            incr marked
+        }
+    }
+    return $marked
+}
+
 proc arrival {pin} {
     return [get_property [get_pins $pin] arrival_max_rise]
 }
@@ -174,25 +206,39 @@ proc driver_xy {net} {
     error "clock balance: no driver on [$net getName]"
 }
 
+# A tap net that clocks registers routes on the signal layers, so a chain
+# from such a net starts with a buffer beside the tap's driver and runs on from
+# there on nets of buffers only, which take the clock layers.
+proc clocks_registers {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc build_chain {name tap_net pin_net x y {spacing 150.0} {pads 0}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     lassign [driver_xy $tap_net] driver_x driver_y
     set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
     set count [expr {max(1, int(ceil($distance / $spacing)))}]
+    set lead [clocks_registers $tap_net]
     set chain {}
     set input $tap_net
-    for {set index 0} {$index < $count + $pads} {incr index} {
+    for {set index 0} {$index < $count + $pads + $lead} {incr index} {
         set buffer [odb::dbInst_create $block $::tap_master clock_tap_${name}_$index]
         [$buffer findITerm A] connect $input
-        if {$index == $count + $pads - 1} {
+        if {$index == $count + $pads + $lead - 1} {
             set output $pin_net
         } else {
             set output [odb::dbNet_create $block clock_tap_${name}_net$index]
             $output setSigType CLOCK
+            $output setNonDefaultRule $::clock_first
         }
         [$buffer findITerm Y] connect $output
-        set fraction [expr {min(1.0, ($index + 1.0) / $count)}]
+        set fraction [expr {min(1.0, ($index + 1.0 - $lead) / $count)}]
         $buffer setLocation [expr {int($driver_x + ($x - $driver_x) * $fraction)}] [expr {int($driver_y + ($y - $driver_y) * $fraction)}]
         $buffer setPlacementStatus PLACED
         lappend chain $buffer
@@ -369,6 +415,62 @@ foreach inst [$block getInsts] {
     set chain [build_chain $name [[$leaf findITerm A] getNet] $pin_net $x $y 60.0]
     puts "clock balance: [$inst getName] on its own chain of [llength $chain] from [$leaf getName]"
 }
+
+# Registers on upper nets
+# The global router gives the clock layers only to clock nets that reach no
+# register clock pin, so an upper net of the tree with a register on it runs on
+# the signal layers (clknet_5_17_0_clk, 216 um on M2 and M3 with
+# u_reset.reset_stage_reg on it, run clean-1). Such a register gets a buffer of
+# its own beside it. The tree's dummy loads have no output net and stay.
+proc drives_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set leaf_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+set moved 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set sinks {}
+    set buffers 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            incr buffers [drives_net $inst]
+        } elseif {[[$inst getMaster] getType] ne "BLOCK" && [drives_net $inst]} {
+            lappend sinks $iterm
+        }
+    }
+    if {!$buffers || ![llength $sinks] || [llength $sinks] > 2} {
+        continue
+    }
+    foreach sink $sinks {
+        set name [regsub -all {[^A-Za-z0-9]} [[$sink getInst] getName] _]
+        set buffer [odb::dbInst_create $block $leaf_master clock_leaf_$name]
+        set leaf [odb::dbNet_create $block clock_leaf_${name}_net]
+        $leaf setSigType CLOCK
+        $sink disconnect
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $leaf
+        $sink connect $leaf
+        lassign [$sink getAvgXY] found x y
+        $buffer setLocation [expr {$x - [$leaf_master getWidth] - 2 * $dbu}] $y
+        $buffer setPlacementStatus PLACED
+        puts "clock balance: [[$sink getInst] getName] on its own buffer, off [$net getName]"
+        incr moved
+    }
+}
+puts "clock balance: $moved registers taken off upper nets"
+puts "clock balance: [mark_clock_first] upper nets on the rule clock_first"
 
 # buffers of the builder's own gate tree, left without loads
 set removed 1
