@@ -1,0 +1,393 @@
+Top: the clock on the router's layers, and hold closed before detailed routing
+==============================================================================
+
+Release 1.0's top repairs hold after detailed routing: the final stage's
+timing round added 1,562 cells, nearly all hold buffers into the merge
+registers (run clean-3; causes in the last two sections of the record "Top:
+clock tree, port skew, bank boundary skew and hold"). This record takes the
+three causes named there one by one, with the tool's own lines and the figures
+before and after each change. Unless a section says otherwise, its figures
+come from scratch sessions (``openroad -threads 4``) on the release's clock
+stage database, built again from the release's commit, and time FF.
+
+Cause 1: the global route follows the corners of its session
+------------------------------------------------------------
+
+What the router does. ``global_route`` takes ``-critical_nets_percentage``,
+10 by default. In the congestion passes FastRoute then ranks that share of the
+nets by their setup slack, which OpenROAD's global router takes from the
+timer with every loaded corner (``CalculatePartialSlack``), and routes them
+first. So a session with SS and FF loaded ranks other nets first than one
+with FF alone, and the routes differ. The slack is read once, before the
+passes (it is updated during them only with ``-resistance_aware``). Nothing
+else in the route reads timing: layer assignment orders nets by their
+pins and their rule, not by slack.
+
+Before and after, on the release's clock stage database, with the global-route
+stage's settings (layers, adjustment 0.20, 50 congestion iterations):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sessions compared
+     - Nets whose guides differ, of 46,650
+   * - FF alone against SS and FF, default ``-critical_nets_percentage`` (10)
+     - 10,405
+   * - FF alone against SS and FF, ``-critical_nets_percentage 0``
+     - 0
+   * - ``-critical_nets_percentage 0`` against the default, SS and FF
+     - 10,409
+
+With the percentage at 0 the route no longer depends on the loaded corners,
+so any session that routes the database again (the clock groups' script, a
+diagnosis with FF alone) sees the route the stage saw. The top's clock
+settings set it (``route_critical_nets 0`` in ``flow/rru_top/clock.tcl``) and
+``flow/lib/global_route.tcl`` passes it to both of its routes;
+``scripts/clock_groups.tcl`` routes with it too.
+
+The same finding showed an error in the earlier comparison of estimates and
+route: ``scripts/clock_groups.tcl`` timed its estimates with the platform's
+clock wire values (51 ohm/um) rather than the clock stage's, M5 at 19 ohm/um.
+With the stage's wire values and the route at percentage 0, the mean arrival
+by flop group at FF, ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Placement estimate, M5
+     - Global route
+     - Change
+   * - register tree (ungated)
+     - 334.0
+     - 397.7
+     - +63.7
+   * - return registers beside the banks
+     - 358.0
+     - 412.1
+     - +54.1
+   * - behind the egress gates
+     - 341.3
+     - 462.1
+     - +120.8
+   * - behind the merge gate
+     - 319.1
+     - 449.5
+     - +130.4
+   * - bank clock pins
+     - 200.6
+     - 288.7
+     - +88.1
+
+So the routed clock comes later everywhere, and latest behind the clock gates,
+whose chains of tap buffers lose most on the route.
+
+Cause 2: the clock's upper nets on the signal layers
+-----------------------------------------------------
+
+The global router gives the clock layers (M4 to M7) only to clock nets that
+reach no register clock pin (``isNonLeafClock``), and assigns layers net by
+net in an order that puts nets with a non-default rule first, then by pin
+count. The chain nets that hang the clock gates and the banks on the tree are
+non-leaf nets, but their turn came after thousands of signal nets had filled
+M4 and M5 in the congested band south of the merge, so the merge gate's first
+chain net ran a 240 um staircase for a 130 um hop, 141 um of it on M2. And an
+upper net with one register on it is a leaf net: ``clknet_5_17_0_clk``, which
+also clocks ``u_reset.reset_stage_reg``, ran 215.8 um on M2 and M3 (run
+clean-1).
+
+Changes, in ``flow/rru_top/clock_balance.tcl``:
+
+- every clock net whose loads are buffers only, and every chain net, carries
+  a rule of its own, ``clock_first``, with the default width and spacing, so
+  that the router assigns its layers before the signal nets';
+- a chain from a tap net that clocks registers starts with a buffer beside
+  the tap's driver, so that the rest of the chain is on nets of buffers only;
+- a register on an upper net (a net that also drives tree buffers, with at
+  most two such registers) gets a BUFx4 of its own beside it, so that the
+  upper net is a non-leaf net again: ``u_reset.reset_stage_reg`` (off
+  ``clknet_5_17_0_clk``) and ``u_post.in_data[86]_reg`` (off
+  ``clknet_5_28_0_clk``). The tree's dummy loads, which drive no net, stay.
+
+Leaf nets stay on the signal layers; the estimates time them with the signal
+wire values (the estimator, too, uses the clock values only for non-leaf
+clock nets), which is where the router puts them.
+
+Cause 3: the balance judges the estimates, not the route
+---------------------------------------------------------
+
+Three ways of balancing the hung pins on routed parasitics inside the clock
+stage were tried on the release's database; none converged, and none is in
+the flow:
+
+1. Targets corrected by the routed error. A global route inside the stage,
+   then the balance again with each hung pin's target moved by its own
+   difference between estimate and route. The new chains routed differently
+   from the old ones, so the errors went from +12..+77 ps to -157..+42 ps, and
+   the taps' new load moved the register tree from 624 to 706 ps at SS.
+2. Each pin hung again and routed incrementally, one at a time: about
+   3 minutes a pin, overflow from the unlegalised buffers, and the skid
+   register's gate still 100 ps late.
+3. Pins hung 70 ps early on the estimates, then padded on the route: after the
+   second route the gates stood within 11 ps, but the banks +45 to +70 ps; a
+   third route with no change moved the gates by +14 to +52 ps. Route to route,
+   with the buffers legalised in between, the same pins moved by 20 to 70 ps.
+   ``repair_timing`` on global-route parasitics inside that session also
+   stopped with EST-0104 (inconsistent parasitics state).
+
+Clock layers M6 and M7 only were also tried: the stage's first global route
+had not finished after 25 minutes (3 minutes with M4 to M7), and it was
+stopped.
+
+What the flow does instead is to repair where the route is known: the
+global-route stage repairs setup and hold on its second, full route (the one
+the detailed router follows), routes the repair's few new nets incrementally,
+and writes hold by endpoint (``5_1_grt_hold.rpt``); the final stage writes the
+same list after detailed routing and extraction (``6_final_hold.rpt``), before
+its rounds change the netlist, and ``make hold-compare`` holds the two
+within 10 ps over the worst 200 endpoints of each.
+
+The global-route stage before and after
+---------------------------------------
+
+Three global-route stages from the same placed and scan-stitched top
+(``3_scan.odb`` of a rebuild of the release's commit, with the release's bank
+views), each at 4 threads, on 2026-12-26. "Release" is the release's clock
+and global-route stages as they stand; "route only" is the release's clock
+stage with the new global-route stage (percentage 0, the second repair on the
+last route); "both" adds the new clock stage (the rule ``clock_first``, the
+lead buffers and the two registers taken off the upper nets). Hold at FF,
+setup at SS, in the stage's own log lines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage figure
+     - Release
+     - Route only
+     - Both
+   * - clock stage's end: setup SS, hold FF (placement estimates)
+     - +14.5, +8.0 ps
+     - +14.5, +8.0 ps
+     - +14.9, +8.0 ps
+   * - first route, before repair: setup SS (TNS)
+     - -195.7 ps (-20,072.0)
+     - -134.0 ps (-10,882.9)
+     - -96.6 ps (-1,958.5)
+   * - first route, before repair: hold FF (TNS)
+     - -136.9 ps (-11,331.4)
+     - -108.4 ps (-20,744.1)
+     - -70.4 ps (-10,168.7)
+   * - last route, before the second repair: setup SS, hold FF (TNS)
+     - no second repair; the stage ends on this route
+     - -2.2 ps, -35.0 ps (-4,080.3)
+     - -19.6 ps, -33.8 ps (-1,800.8)
+   * - second repair on the last route
+     - none
+     - 49 hold buffers, 3 setup buffers
+     - 774 hold buffers, 2 setup buffers
+   * - stage's end: setup SS, hold FF
+     - -20.4, -73.1 ps (TNS -25,135.3)
+     - +13.7, +2.4 ps
+     - +11.4, -2.4 ps
+   * - stage's end: cells, taps and fill aside
+     - 47,020
+     - 48,711
+     - 48,438
+
+The clock groups' arrivals at FF (``scripts/clock_groups.tcl``, with the
+stage's M5 estimate and a route at percentage 0 of its own session) on the two
+clock stages, mean by group, ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release clock stage, estimate and route
+     - New clock stage, estimate and route
+   * - register tree (ungated)
+     - 334.0, 397.7
+     - 333.8, 400.9
+   * - return registers beside the banks
+     - 358.0, 412.1
+     - 358.1, 405.7
+   * - behind the egress gates
+     - 341.3, 462.1
+     - 341.3, 443.8
+   * - behind the merge gate
+     - 319.1, 449.5
+     - 319.1, 420.1
+   * - bank clock pins
+     - 200.6, 288.7
+     - 200.6, 274.8
+   * - spread of the flop groups' means on the route
+     - 64.4
+     - 43.1
+
+With the upper nets routed first, the gated groups lose 18 to 29 ps less on
+the route, and the spread between the flop groups narrows from 64 to 43 ps;
+the first route's hold TNS at FF halves and its setup TNS at SS falls to a
+fifth of the release's.
+
+After detailed routing (run top-1.1-a)
+--------------------------------------
+
+The "both" stage (new clock stage and new global-route stage, run top-1.1-a)
+was routed in detail (``flow/lib/detail_route.tcl`` at 10 threads, 1 h 18 min,
+0 violations after 17 passes, peak 23.2 GB) and filled and extracted by the
+final stage's first step (``flow/lib/final.tcl``), before its rounds:
+
+.. code-block:: text
+
+   global route ff: setup WNS 179.7 ps TNS 0.0 ps, hold WNS -2.4 ps TNS -2.4 ps
+   final ss: setup WNS -69.0 ps TNS -558.0 ps, hold WNS -24.5 ps TNS -82.6 ps
+   final ff: setup WNS 147.8 ps TNS 0.0 ps, hold WNS -51.3 ps TNS -12381.9 ps
+   final: 48438 cells, taps and fill aside
+
+869 endpoints miss hold at FF after extraction, against one at the end of
+the global-route stage; 414 are ``beat_data`` and 381 ``merge_data``
+registers, behind the egress and merge gates. ``make hold-compare`` (the
+same lists, the worst 200 of each) fails:
+
+.. code-block:: text
+
+   merge_data[410]_reg/D        global   11.6   detailed  -51.3   change  -62.9
+   merge_data[275]_reg/D        global   30.6   detailed  -49.4   change  -80.0
+   beat_data[403]_reg/SI        global   22.9   detailed  -45.2   change  -68.1
+   hold_compare: 384 endpoints (the 200 worst of each report), worst slack -2.4 ps
+   after global and -51.3 ps after detailed routing; change from -80.0 to +22.7 ps,
+   238 over 10 ps, 43 missing from a report
+   HOLD_COMPARE FAIL
+
+Clock layers after detailed routing (``scripts/clock_layers.tcl`` and
+``scripts/clock_layers.py`` on this run's ``5_2_route.odb``), against
+release 1.0's (record "Top: clock tree, port skew, bank boundary skew and
+hold", last section):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock nets
+     - Release 1.0: nets, wire, on M2 and M3
+     - top-1.1-a: nets, wire, on M2 and M3
+   * - leaf
+     - 462, 13,376 um, 95%
+     - 462, 13,011 um, 96%
+   * - non-leaf
+     - 125, 9,256 um, 5%
+     - 127, 9,836 um, 3%
+
+The merge gate's first chain net, 139 of 193 um on M2 and M3 at release 1.0,
+now runs 156 um, 148 of them on M4 and M5. Leaf nets stay on M2 and M3, as
+the estimates assume. Two upper nets are still leaf nets and on M2 and M3
+(``clknet_5_2_0_clk``, 184.6 um, and ``clknet_5_14_0_clk``): each clocks
+seven or eight scan lockup latches directly (next section).
+
+Cause 4: the trunk's wires between the banks
+---------------------------------------------
+
+The path to ``merge_data[410]_reg/D`` at FF, timed on the stage's global
+route (a route of the same settings in a session of its own) and on the
+extracted database: the launch register's clock
+(``return_data[1946]_reg``, on the ungated tree) comes 50.7 ps earlier after
+extraction (372.1 against 321.4 ps), the capture clock behind the merge gate
+7.4 ps later (420.2 against 427.6 ps). Most of the launch side's difference
+lies in three nets of the tree's trunk, whose wire capacitance the global
+route's estimate puts at about twice the extraction's (``report_net``, fF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Detailed route
+     - Global route estimate
+     - Extraction
+   * - ``clk`` (port to the root and the spine)
+     - not listed
+     - 18.79
+     - 10.40
+   * - ``clock_root_0_net``
+     - 142.1 um, 140.5 on M5, in the channel between ``u_bank0`` and ``u_bank1``
+     - 24.52
+     - 13.35
+   * - ``clknet_0_clk``
+     - 135.6 um, 133.9 on M5, in the channel between ``u_bank1`` and ``u_bank2``
+     - 23.36
+     - 11.73
+   * - ``clock_root_1_net`` (north of the banks)
+     - 124.5 um
+     - 22.45
+     - 23.60
+   * - ``clock_spine_1_net`` (the gates' spine, south band)
+     - 214.5 um, 101.0 on M4, 67.6 on M5
+     - 36.95
+     - 37.78
+   * - ``clknet_2_0_0_u_merge.merge_clk``
+     - 164.4 um, M4 and M5
+     - 29.39
+     - 29.35
+
+Over the whole routed top, rcx gives about the platform's layer values
+(``clock_first`` nets: M4 19.6 ohm/um and 0.188 fF/um, M5 19.7 ohm/um and
+0.152 fF/um, against 20.3 and 0.189, 19.3 and 0.172 in the estimate). The two
+trunk nets that run north and south through the 8 um channels between the
+banks extract at 0.09 fF/um, half the M5 average; the likely reason, not
+counted, is that few wires run beside them there. The estimate has one value
+a layer and cannot see that, so the ungated tree, whose trunk
+takes both channels, comes about 50 ps earlier once extracted, while the
+gated groups, whose chains run in the crowded south band, stay where the
+estimate put them. The global-route repair therefore balances hold against a
+register tree that is too late, and the merge and egress registers miss hold
+after detailed routing.
+
+Not done: a fix. Candidates for the next attempt are a trunk that keeps off
+the channels (or runs beside the bank pins' wires there), and estimates for
+those nets from their own surroundings.
+
+The lockup latches' clock chains
+--------------------------------
+
+The clock balance gives each scan lockup latch a chain of its own from its
+leaf's input net (record "Top: clock tree, port skew, bank boundary skew and
+hold": 129 ps of slew at TT on a leaf net that reached a latch unbuffered, at
+top-route-1). The scan reorder that runs after it took out every buffer whose
+loads were all scan links, and counted any pin of a lockup latch as a link,
+its clock pin too. So in release 1.0 and in top-1.1-a every chain was taken
+out again and 33 latches hung straight on seven upper nets of the tree
+(``clknet_5_2_0_clk`` and ``clknet_5_14_0_clk`` among them), which made
+those nets leaf nets on M2 and M3, and the final stage's clock round then put
+buffers back where their slew broke the limit (``eco_clock_branch_7`` on
+``clknet_5_2_0_clk``, 125.1 ps; ``eco_clock_branch_8`` on
+``clknet_1_0_0_apb_pclk``, 150.0 ps, in top-1.1-a's clock round).
+``flow/lib/scan_reorder.tcl`` now counts a lockup latch's data pin only, and
+the chains stay (run top-grt-c, the "both" flow with this fix, global route
+only):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-1.1-a
+     - top-grt-c
+   * - latches on upper nets after the clock stage
+     - 33
+     - 0
+   * - first route, before repair: setup SS (TNS), hold FF (TNS)
+     - -96.6 ps (-1,958.5), -70.4 ps (-10,168.7)
+     - -146.0 ps (-2,842.9), -103.2 ps (-19,828.3)
+   * - stage's end: setup SS, hold FF
+     - +11.4, -2.4 ps
+     - +10.6, +2.2 ps
+   * - stage's end: cells (clock, repeaters, hold buffers)
+     - 48,438 (677, 8,229, 8,105)
+     - 48,774 (731, 8,332, 8,284)
+   * - clock groups at FF on the route, mean (ungated, merge, egress, return, bank pins)
+     - 400.9, 420.1, 443.8, 405.7, 274.8
+     - 400.9, 421.0, 437.3, 406.9, 283.5
+
+The chains cost 54 clock buffers. The first route's figures are worse, and
+the stage's end has 336 more cells, 103 of them repeaters and 179 hold
+buffers; whether that is the chains' doing or the route's variation between
+two runs was not separated. The fix stays, since it is what the clock
+balance was written to build and what the clock round otherwise patches
+after routing; its effect after detailed routing has not been measured.

@@ -26,6 +26,21 @@ orientations in the bank's placement database, which the scan stage sets
 again), and every sign-off's check lines equal clean-1's, so the figures
 below stand for both runs. `signoff/pending` has no row.**
 
+**Release 1.1 (the top's hold closed before detailed routing, and the area
+and power that recovers) is in progress and not released.** The flow now
+routes the top's global route without slack ordering, so that every session
+sees the same route, repairs hold again on the last global route, carries
+the clock tree's upper nets on a rule of their own so that they take the
+clock layers, and keeps the lockup latches' clock chains; figures, from
+scratch runs on 2026-12-26 at the commits named there, are in
+`runs/top_clock_route.rst`. Hold after detailed routing still misses the
+global route's by up to 80 ps on the merge and egress registers (run
+top-1.1-a: -2.4 ps at FF after global route, -51.3 ps after detailed routing),
+for a cause found there and not fixed: the tree's trunk runs through the
+channels between the banks, where the extraction gives its wires half the
+capacitance that the estimate does. No clean `make signoff` of the new flow
+has been run, so every figure below is still release 1.0's.
+
 Earlier builds of the same databases: run clean-1 (33746e2, three commands
 in one folder: the first stopped in the top's timing round, the second
 resumed from the kept rounds, the third ran every step on the finished
@@ -110,8 +125,14 @@ the figures of the released tops, is `runs/clean_rebuild.rst`.
 
 Open: no sign-off item (`signoff/pending` has no row). Not met: the plan's
 aim that hold be repaired before detailed routing, so that the routed ECO has
-only a few paths left (the routed timing round adds 1,562 cells; causes found,
-not fixed; see the weaknesses below and `runs/top_clock.rst`).
+only a few paths left (the routed timing round adds 1,562 cells at release
+1.0). Release 1.1's targets (at most 150 cells in the routed timing round,
+hold at FF after global route within 10 ps of hold after detailed routing,
+`make hold-compare`; fewer cells and less power than release 1.0 with its
+other targets held) are open: of the four causes in
+`runs/top_clock_route.rst`, three are fixed in the flow and measured at global
+route, the fourth (the trunk's wires between the banks) is not, and the
+comparison fails on run top-1.1-a (change -80.0 to +22.7 ps).
 
 Fixed at 771e214: from 37309eb on, `eco/tb.patch` did not apply (hunk 2, in a
 section of the test plan that 37309eb had edited), so a clean `make signoff`
@@ -149,9 +170,12 @@ on the corners its session has loaded (the merge gate's chain net ran 22 um on
 M2 and M3 with FF alone and 153 um with SS and FF, hold at one merge flop
 +21.7 against -101.1 ps), and the router gives the clock layers (M4 to M7)
 only to clock nets with no flop on them, so the leaf nets lie 95% on M2 and
-M3 while the tree is estimated on M5; neither is fixed; so the plan's aim
-of a routed ECO with only a few paths left is not met, and the top's final
-stage takes four hours at 14 router threads; the bank's placement sets two
+M3 while the tree is estimated on M5; neither is fixed in release 1.0's
+databases; the flow since fixes both and the upper nets' layers, and a
+fourth cause, the trunk's wires between the banks, stays open
+(`runs/top_clock_route.rst`); so the plan's aim of a routed ECO with only a
+few paths left is not met, and the top's final stage takes four hours at 14
+router threads; the bank's placement sets two
 inverters' orientations differently from run to run (no effect after the scan
 stage, not looked into); the top's margins are thin (+8.2 ps setup, +9.6 ps hold at
 sign-off; flat hold +1.6 ps at FF in the base, +1.9 ps in the ECO).
@@ -174,6 +198,8 @@ sign-off; flat hold +1.6 ps at FF in the base, +1.9 ps in the ECO).
 | `make flat-sta` | flat timing of both levels' final netlists and SPEF at SS and FF in both modes |
 | `make check-boundary check-vt ir-sum` | boundary skew and insertion, Vt share, IR drop of both levels |
 | `make check-floorplan-final` | floorplan and scan targets on both levels' final databases |
+| `make hold-compare`, `make hold-compare-selftest` | hold at FF by endpoint after the top's global-route stage against after its detailed route and extraction, the worst 200 of each within 10 ps; the self test (in CI) sees a moved or missing endpoint, an unparsed line and an empty report fail |
+| `scripts/cell_kinds.tcl` | a database's cells by kind (logic, ties, clock, repeaters, hold buffers, macros), and against a reference database the cells added, removed and resized by kind |
 | `make -f tb/bench.mk bench` | the testbench on the RTL, with `reset_core` on seeds 3 and 5 as well |
 | `make -f tb/bench.mk bench-selftest` | the credit check's self test on two bad RTL copies |
 | `scripts/loop_compare.sh` | every bench run on both loop versions, compared at every output |
