@@ -284,6 +284,50 @@ routing. Figures that rest on the SRAMs' typical-only Liberty are estimates.
      - 0 router violations; sign-off drc, lvs and routing pass
      - top 48,712 cells, ECO top 48,717 (5 added), taps and fill aside
      - ``clean_rebuild.rst``, ``make_signoff_summary.txt``, ``signoff_*_summary.txt``
+   * - top-grt-r
+     - ``rru_top``
+     - 20730c5, 349a9ef (release 1.0's flow, built again)
+     - global route, 2026-12-26, from a rebuild of the bank and the top's first stages
+     - -20.4
+     - -25.3
+     - -73.1 at FF (TNS -25,135.3)
+     - 0
+     - not run
+     - 47,020 cells, taps and fill aside
+     - ``top_clock_route.rst``
+   * - top-grt-b
+     - ``rru_top``
+     - 20730c5, 24b9244 (new global-route stage on release 1.0's clock stage)
+     - global route
+     - +13.7
+     - 0
+     - +2.4 at FF
+     - 0
+     - not run
+     - 48,711 cells
+     - ``top_clock_route.rst``
+   * - top-1.1-a
+     - ``rru_top``
+     - 20730c5, bebbfce (new clock and global-route stages)
+     - global route, detailed route (0 violations), fill and extraction; the final stage's clock round
+     - +11.4 at global route, -69.0 after extraction
+     - -558.0 after extraction
+     - -2.4 at FF after global route, -51.3 after extraction (TNS -12,381.9); hold-compare fails
+     - 0
+     - 0 router violations
+     - 48,438 cells
+     - ``top_clock_route.rst``
+   * - top-grt-c
+     - ``rru_top``
+     - 20730c5, 000391d (as top-1.1-a, with the lockup latches' clock chains kept)
+     - global route
+     - +10.6
+     - 0
+     - +2.2 at FF
+     - 0
+     - not run
+     - 48,774 cells
+     - ``top_clock_route.rst``
 
 Function and loop records:
 

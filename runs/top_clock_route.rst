@@ -340,9 +340,18 @@ estimate put them. The global-route repair therefore balances hold against a
 register tree that is too late, and the merge and egress registers miss hold
 after detailed routing.
 
-Not done: a fix. Candidates for the next attempt are a trunk that keeps off
-the channels (or runs beside the bank pins' wires there), and estimates for
-those nets from their own surroundings.
+Not done: a fix. The estimate cannot take a net's surroundings into account:
+OpenROAD's global-route parasitics give each layer one capacitance per um
+(``MakeWireParasitics::layerRC``), and a non-default rule changes only the
+resistance, by its width, so a wider spacing for the trunk would lower the
+extraction and leave the estimate. The next attempt is therefore on the
+layout: the clock balance's early trunk (``clock_root_0`` at (100, 31) to
+``clock_root_1`` at (100, 173)) and the tree builder's first level
+(``clkbuf_0_clk`` at (187, 169) to ``clkbuf_1_0_0_clk`` at (187, 35)) cross
+the bank row in the two 8 um channels; crossing it where other wires run, in
+the 33 um channel beside the monitor site between ``u_bank2`` and ``u_bank3``
+or west of ``u_bank0``, would give the estimate and the extraction the same
+surroundings.
 
 The lockup latches' clock chains
 --------------------------------

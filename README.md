@@ -132,7 +132,9 @@ hold at FF after global route within 10 ps of hold after detailed routing,
 other targets held) are open: of the four causes in
 `runs/top_clock_route.rst`, three are fixed in the flow and measured at global
 route, the fourth (the trunk's wires between the banks) is not, and the
-comparison fails on run top-1.1-a (change -80.0 to +22.7 ps).
+comparison fails on run top-1.1-a (change -80.0 to +22.7 ps). `make signoff`
+runs `make hold-compare` as one of its steps, so until that cause is fixed it
+ends with that step failed, a listed miss.
 
 Fixed at 771e214: from 37309eb on, `eco/tb.patch` did not apply (hunk 2, in a
 section of the test plan that 37309eb had edited), so a clean `make signoff`
