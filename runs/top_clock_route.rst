@@ -327,6 +327,50 @@ route's estimate puts at about twice the extraction's (``report_net``, fF):
      - 29.39
      - 29.35
 
+The clock groups' mean arrivals at FF on the same run, on the clock stage's
+placement estimate and on a global route (both from
+``scripts/clock_groups.tcl``) and after extraction (the same groups, timed
+with the final stage's SPEF in a scratch session), ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Placement estimate
+     - Global route
+     - Extraction
+     - Extraction less global route
+   * - register tree (ungated)
+     - 333.8
+     - 400.9
+     - 367.8
+     - -33.1
+   * - return registers beside the banks
+     - 358.1
+     - 405.7
+     - 363.7
+     - -42.0
+   * - behind the egress gates
+     - 341.3
+     - 443.8
+     - 427.0
+     - -16.8
+   * - behind the merge gate
+     - 319.1
+     - 420.1
+     - 422.4
+     - +2.3
+   * - bank clock pins
+     - 200.6
+     - 274.8
+     - 254.7
+     - -20.1
+
+So the registers on the ungated tree, the return registers among them, come
+33 to 42 ps earlier once extracted, while the merge registers stay: the
+return-to-merge paths lose about 44 ps of hold between global route and
+extraction, as the endpoint lists show.
+
 Over the whole routed top, rcx gives about the platform's layer values
 (``clock_first`` nets: M4 19.6 ohm/um and 0.188 fF/um, M5 19.7 ohm/um and
 0.152 fF/um, against 20.3 and 0.189, 19.3 and 0.172 in the estimate). The two
