@@ -5,7 +5,8 @@ Release 1.0's top repairs hold after detailed routing: the final stage's
 timing round added 1,562 cells, nearly all hold buffers into the merge
 registers (run clean-3; causes in the last two sections of the record "Top:
 clock tree, port skew, bank boundary skew and hold"). This record takes the
-three causes named there one by one, with the tool's own lines and the figures
+three causes named there one by one, then a fourth found on the way and the
+lockup latches' clock chains, with the tool's own lines and the figures
 before and after each change. Unless a section says otherwise, its figures
 come from scratch sessions (``openroad -threads 4``) on the release's clock
 stage database, built again from the release's commit, and time FF.
@@ -13,7 +14,8 @@ stage database, built again from the release's commit, and time FF.
 Cause 1: the global route follows the corners of its session
 ------------------------------------------------------------
 
-What the router does. ``global_route`` takes ``-critical_nets_percentage``,
+What the router does, as read in OpenROAD's global router source (its
+FastRoute core and the layer assignment). ``global_route`` takes ``-critical_nets_percentage``,
 10 by default. In the congestion passes FastRoute then ranks that share of the
 nets by their setup slack, which OpenROAD's global router takes from the
 timer with every loaded corner (``CalculatePartialSlack``), and routes them
