@@ -309,7 +309,7 @@ routing. Figures that rest on the SRAMs' typical-only Liberty are estimates.
    * - top-1.1-a
      - ``rru_top``
      - 20730c5, bebbfce (new clock and global-route stages)
-     - global route, detailed route (0 violations), fill and extraction; the final stage's clock round
+     - global route, detailed route (0 violations), fill and extraction; the final stage's clock, split and balance rounds and the timing round's repair (801 cells added; its detailed route not finished)
      - +11.4 at global route, -69.0 after extraction
      - -558.0 after extraction
      - -2.4 at FF after global route, -51.3 after extraction (TNS -12,381.9); hold-compare fails

@@ -446,3 +446,51 @@ buffers; whether that is the chains' doing or the route's variation between
 two runs was not separated. The fix stays, since it is what the clock
 balance was written to build and what the clock round otherwise patches
 after routing; its effect after detailed routing has not been measured.
+
+The final stage's rounds on top-1.1-a
+-------------------------------------
+
+The final stage ran on top-1.1-a's routed database as ``make final-top``
+runs it (``flow/lib/rounds.sh`` with the same commands, on the scratch build
+folder), with nothing else on the machine but short diagnostic sessions,
+against release 1.0 (run clean-3, record "Clean rebuilds"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - top-1.1-a: cells added, resized or moved, VT swaps; time
+     - top-1.1-a after the round
+     - Release 1.0: cells added, resized or moved, VT swaps; time
+   * - fill and extraction, slew fix
+     - 0; 4 min
+     - setup -69.0 ps SS, hold -51.3 ps FF
+     - 0; 2 min
+   * - clock (TT)
+     - 55, 25, 0; 47 min
+     - setup +101.2 ps, hold -38.1 ps (TT)
+     - 49, 27, 0; 23 min
+   * - split (SS)
+     - 62, 0, 0; 48 min
+     - setup -40.9 ps (TNS -446.3)
+     - 72, 0, 0; 19 min
+   * - balance (FF)
+     - 0, 1, 3; 41 min
+     - hold -51.0 ps (TNS -6,980.0)
+     - 0, 1, 3; 18 min
+   * - timing (SS, FF)
+     - 801 cells by the flow's count (565 hold buffers in the tool's count), 323 resized (304 VT swaps), in its repair; its detailed route not finished in this session
+     - in the round's own view after repair: setup +10.2 ps SS, hold +10.0 ps FF
+     - 1,562, 10, 71; 118 min
+
+The rounds' routers ran at 14 threads in both runs. In clean-3 they shared
+the machine with the bank sign-offs; here with the global route of
+top-grt-c, diagnostic sessions and a CI trial run, so the times are not a
+measure of the flow. Hold at FF before the timing round is -51.0 ps with a
+TNS of -6,980.0 ps, against -75.6 ps at release 1.0. The timing round raised
+1,052 bank inputs to flat timing (by up to 121.6 ps), repaired 430 setup
+endpoints by resizing alone and 746 hold endpoints, 48,555 cells before and
+49,356 after: about half of release 1.0's 1,562, and over five times the
+target of 150. The round was still in its detailed route when the session
+ended, so its final figures, a second timing round if one were needed, the
+final cell count and power were not reached.

@@ -132,7 +132,9 @@ hold at FF after global route within 10 ps of hold after detailed routing,
 other targets held) are open: of the four causes in
 `runs/top_clock_route.rst`, three are fixed in the flow and measured at global
 route, the fourth (the trunk's wires between the banks) is not, and the
-comparison fails on run top-1.1-a (change -80.0 to +22.7 ps). `make signoff`
+comparison fails on run top-1.1-a (change -80.0 to +22.7 ps); that run's
+routed timing round added 801 cells in its repair (565 hold buffers), about
+half of release 1.0's 1,562, and its detailed route was not finished. `make signoff`
 runs `make hold-compare` as one of its steps, so until that cause is fixed it
 ends with that step failed, a listed miss.
 
