@@ -328,6 +328,61 @@ routing. Figures that rest on the SRAMs' typical-only Liberty are estimates.
      - not run
      - 48,774 cells
      - ``top_clock_route.rst``
+   * - top-cts-s
+     - ``rru_top``
+     - 20730c5, 2176955 with the root buffer in the south band and the trunk rule (not committed)
+     - clock stage, stopped in the clock balance
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not reached
+     - ``top_clock_route.rst``
+   * - top-grt-w
+     - ``rru_top``
+     - 20730c5, 2176955 with a wide rule on the six clock nets across the bank row (not committed)
+     - global route, stopped before its first repair
+     - -589.6 before repair
+     - -103,682.2 before repair
+     - -118.1 at FF before repair
+     - 0
+     - not run
+     - 44,757 cells
+     - ``top_clock_route.rst``
+   * - top-grt-w2
+     - ``rru_top``
+     - 20730c5, as top-grt-w with the second balance pass (not committed)
+     - global route, stopped in its first repair
+     - -161.4 before repair
+     - -62,794.2 before repair
+     - -96.4 at FF before repair
+     - 0
+     - not run
+     - 44,696 cells
+     - ``top_clock_route.rst``
+   * - top-1.1-b
+     - ``rru_top``
+     - 20730c5, 172f36d (its clock stage without the removal of unloaded buffers, done by a script on its global-route database)
+     - global route, detailed route (2 router violations), fill and extraction; no final-stage round
+     - +2.5 at global route, -72.7 after extraction
+     - -895.7 after extraction
+     - +6.8 at FF after global route, -8.5 after extraction (TNS -363.6); hold-compare fails
+     - 0
+     - 2 router violations
+     - 48,644 cells
+     - ``top_clock_route.rst``
+   * - top-cts-i
+     - ``rru_top``
+     - 20730c5, as top-1.1-b with the pins hung again from up to three clock-stage routes (not committed)
+     - clock stage
+     - +4.2 at the clock stage
+     - 0
+     - +10.7 at FF at the clock stage
+     - not reached
+     - not run
+     - 46,310 cells
+     - ``top_clock_route.rst``
 
 Function and loop records:
 

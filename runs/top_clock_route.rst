@@ -494,3 +494,237 @@ endpoints by resizing alone and 746 hold endpoints, 48,555 cells before and
 target of 150. The round was still in its detailed route when the session
 ended, so its final figures, a second timing round if one were needed, the
 final cell count and power were not reached.
+
+Cause 4 on the layout: no clock wire through a channel (top-1.1-b)
+-------------------------------------------------------------------
+
+Four changes were tried on the clock stage of top-grt-c, each judged at the
+clock stage or the global route before any detailed route (scratch sessions
+from ``flow/lib/cts.tcl`` and ``flow/lib/global_route.tcl`` at 4 or 8
+threads on the same scan database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Judged at
+     - Figures
+     - Kept
+   * - top-cts-s
+     - the root buffer moved to the south band, fed along it through two
+       buffers, so that only the tree's first net to its north half crosses
+       the bank row
+     - the clock balance
+     - the register tree's flops 445.8 ps at SS against 533.6; the gates and
+       banks fed from the early trunk could not come that early: the egress
+       output gate's flops 501.5 ps (+55.7), skid +37.5, merge +25.0, u_bank3's
+       flops +62.6 against their boundary registers
+     - no, stopped in the clock stage
+   * - top-grt-w
+     - the six clock nets that cross the bank row (``clknet_0_clk``,
+       ``clock_root_0_net``, the repair's ``net16509`` and three bank chains)
+       on a wide rule, 0.12 um on M4 and M5 and 0.16 um on M6 and M7 (the
+       layers' next legal widths), spacing 0.072 um: the estimate divides a
+       rule's resistance by its width, so the error in capacitance would cost
+       a fifth of the delay
+     - global route, before repair
+     - setup -589.6 ps SS (TNS -103,682.2) against -146.0 (TNS -2,842.9) on
+       the same clock stage without the rule, hold at FF TNS -52,787.4 against
+       -19,828.3; the same wirelength (1,050,034 against 1,050,027 um), but the
+       signal nets that cross the bank row in the same channels went round the
+       wide nets: ``net11130`` (north band to south band) 66.6 fF of wire
+       against 48.3, and the ``BUFx2`` behind it took 783.6 ps on the worst path
+     - no, stopped after the route's first figures
+   * - top-grt-w2
+     - the wide rule and the second pass below
+     - global route, before repair
+     - setup -161.4 ps SS (TNS -62,794.2), hold at FF TNS -55,858.1
+     - no, stopped in the stage's first repair
+   * - top-cts-i
+     - as top-1.1-b, with the pins hung again from a second global route and
+       measured on a third, the tree's first level among them
+     - the clock stage's routes
+     - errors at SS after the first correction (route 2): merge -113.9 ps,
+       egress output -139.3, dispatch -48.6, first level +43.9; after the
+       second (route 3): merge +88.9, egress output +141.5, ingress +52.5,
+       u_bank0 -80.1: no convergence; 46,310 cells at the clock stage's end
+       against 44,982
+     - no, stopped before its global-route stage
+
+Run top-1.1-b takes the clock balance of 172f36d: the root feed runs up the
+west strip, beside the ingress logic, and east along the north band (four
+buffers, ``clock_root_0`` to ``clock_root_3``); the south first-level buffer
+``clkbuf_1_0_0_clk`` leaves ``clknet_0_clk`` and hangs on a chain of its own
+from ``clock_root_0_net`` at the foot of the west strip (six buffers, four of
+them padding, at 306.1 ps SS for its twin's 304.0); a pin in the north or
+south band takes taps from its own band only; and a second pass routes the
+tree globally in the clock stage and hangs each gate and bank pin again once,
+its target moved by its error on that route. The clock stage reports 0
+clock nets through a channel; ``clock_root_0_net`` crosses the bank row in
+the west strip. In top-grt-c six clock nets crossed in the channels. The
+errors that the second pass read on its route at SS, and corrected once:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Error on the clock stage's route (ps)
+     - On placement estimates (ps)
+   * - ``u_ingress`` gate
+     - -18.8
+     - -22.4
+   * - ``u_dispatch`` gate
+     - +8.8
+     - -3.8
+   * - ``u_merge`` gate
+     - +109.9
+     - +32.6
+   * - egress output, bypass, skid gates
+     - +106.5, +109.9, +105.8
+     - +49.8, +51.9, +48.4
+   * - south first level (reported only)
+     - -43.8
+     - -8.9
+   * - ``u_bank3`` to ``u_bank0``
+     - +67.8, +74.7, +104.1, +12.7
+     - +25.9, +39.4, +29.5, -1.1
+
+The pass left the spine's four eastern buffers (``clock_spine_4`` to
+``clock_spine_7``) without loads and their nets with the pass's own guides,
+which the global-route stage does not route again for a net without loads:
+the detailed router stopped on ``clock_spine_7/Y`` and then on
+``clock_spine_6/Y`` ("[ERROR DRT-0222] Pin clock_spine_7/Y is not visited by
+any guide"). The four buffers were taken out of top-1.1-b's global-route
+database by a script before its detailed route; 172f36d's clock stage now
+removes such buffers and clears the pass's guides itself, a step that
+top-1.1-b's clock stage did not have.
+
+The global-route stage, against top-grt-c (same settings, 8 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point in the stage
+     - top-grt-c
+     - top-1.1-b
+   * - clock stage's end: setup SS, hold FF, cells
+     - +13.0, +8.0, 44,757
+     - +8.3, +9.3, 44,982
+   * - first route, before repair: setup SS (TNS), hold FF (TNS)
+     - -146.0 (-2,842.9), -103.2 (-19,828.3)
+     - -150.4 (-19,245.4), -49.3 (-7,231.9)
+   * - last route, before the second repair
+     - -69.8 (-130.5), -32.5 (-5,373.7); 48,001 cells
+     - -7.4 (-8.4), -29.2 (-7,421.4); 47,442 cells
+   * - stage's end: setup SS, hold FF, cells
+     - +10.6, +2.2, 48,774
+     - +2.5, +6.8, 48,648
+   * - cells by kind at the stage's end (clock, repeater, hold)
+     - 731, 8,332, 8,284
+     - 741, 8,329, 8,151
+   * - clock groups at FF on a global route, mean (ungated, merge, egress, return, bank pins)
+     - 400.9, 421.0, 437.3, 406.9, 283.5
+     - 408.9, 373.5, 423.3, 397.7, 251.3
+
+The clock groups are read by ``scripts/clock_groups.tcl`` on each run's clock-
+stage database (its own global route). One correction took the merge group
+from about 20 ps late to 35 ps early against the register tree and the banks
+from late to early, so the hold buffers moved rather than went: counted by the
+groups of each buffer's start and end points (a scratch script,
+``get_fanin``/``get_fanout`` of each hold buffer, not committed), merge to
+bypass and the staging SRAMs took 1,983 against 1,190 in top-grt-c, bank
+outputs to the register tree 1,973 against 904, while the ingress group's
+inputs took 998 against 1,643, skid to output 75 against 670, and the register
+tree to the merge group and to the banks none against 435 and 262. 5,960 of
+top-1.1-b's 8,151 hold buffers are the clock stage's, bought on placement
+estimates for the skew that the second pass put there on purpose.
+
+After the detailed route (14 threads, 2 router violations left, both
+Lef58EolKeepOut on M4 between an SRAM's read net and ``plc_tdata[349]``) and
+the final stage's fill and extraction (``flow/lib/final.tcl``, 4 threads),
+before any of the final stage's rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After extraction
+     - top-1.1-a
+     - top-1.1-b
+   * - setup at SS (TNS)
+     - -69.0 (-558.0)
+     - -72.7 (-895.7)
+   * - hold at FF (TNS), violating endpoints
+     - -51.3 (-12,381.9), 869
+     - -8.5 (-363.6), 123
+   * - ``make hold-compare`` (the worst 200 of each report)
+     - change -80.0 to +22.7 ps, 238 over 10 ps: fails
+     - change -28.5 to +22.6 ps, 220 over 10 ps, 19 endpoints in one report
+       only: fails
+   * - cells (the flow's count)
+     - 48,438
+     - 48,644
+   * - clock wire after detailed routing, leaf / non-leaf nets
+     - 462 nets, 13,011 um, 96% on M2 and M3 / 127 nets, 9,836 um, 3%
+     - 488 nets, 12,367 um, 97% / 159 nets, 10,059 um, 3%
+
+The clock groups' mean arrivals at FF on a global route
+(``scripts/clock_groups.tcl`` on the stage's database) and after extraction
+(the same groups timed with the stage's SPEF in a scratch session), ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - top-1.1-b global route
+     - top-1.1-b extraction
+     - Extraction less global route, top-1.1-b
+     - The same, top-1.1-a
+   * - register tree (ungated)
+     - 408.3
+     - 403.7
+     - -4.6
+     - -33.1
+   * - return registers
+     - 426.6
+     - 409.0
+     - -17.6
+     - -42.0
+   * - behind the egress gates
+     - 439.8
+     - 394.8
+     - -45.0
+     - -16.8
+   * - behind the merge gate
+     - 378.7
+     - 340.9
+     - -37.8
+     - +2.3
+   * - bank clock pins
+     - 252.2
+     - 243.3
+     - -8.9
+     - -20.1
+
+So with no clock wire in a channel the register tree's arrival after
+extraction is within 5 ps of the global route's, against 33 ps before, and
+hold at FF after extraction is -8.5 ps against -51.3. The comparison still
+fails: the gates' groups now come 38 to 45 ps earlier once extracted. After
+the second pass their chains start at the early trunk's first taps and the
+root feed's foot (``clock_spine_0``, ``clock_spine_3``,
+``clock_root_0_net``) and run 200 to 370 um along the south band to the
+east region; the endpoints that move most are the output ports
+``plc_tdata`` and ``plc_tstrb`` (-24 to -27 ps) and the staging SRAMs'
+``wdata_in`` (-19 to -28 ps), all launched behind the egress gates. Why
+those chains extract earlier than their estimate was not measured in this
+session (the net by net comparison made for the trunk in cause 4 was not
+run on them). This is the second routed attempt at the hold comparison that
+has missed; the timing round's cell count and the final stage's time were
+not reached, since the rounds were not run on top-1.1-b.
+
+A further clock stage, as 172f36d with the clock stage's hold repair left to
+the global-route stage (on placement estimates the tree is skewed on purpose
+after the second pass), ended with 39,018 cells against 44,982 and hold at FF
+-168.7 ps (TNS -129,884.6) unrepaired; its global-route stage, at 2 threads
+beside the detailed route, had not finished when this record was written,
+so it has no figures here.

@@ -26,20 +26,28 @@ orientations in the bank's placement database, which the scan stage sets
 again), and every sign-off's check lines equal clean-1's, so the figures
 below stand for both runs. `signoff/pending` has no row.**
 
-**Release 1.1 (the top's hold closed before detailed routing, and the area
-and power that recovers) is in progress and not released.** The flow now
-routes the top's global route without slack ordering, so that every session
-sees the same route, repairs hold again on the last global route, carries
-the clock tree's upper nets on a rule of their own so that they take the
-clock layers, and keeps the lockup latches' clock chains; figures, from
-scratch runs on 2026-12-26 at the commits named there, are in
-`runs/top_clock_route.rst`. Hold after detailed routing still misses the
-global route's by up to 80 ps on the merge and egress registers (run
-top-1.1-a: -2.4 ps at FF after global route, -51.3 ps after detailed routing),
-for a cause found there and not fixed: the tree's trunk runs through the
-channels between the banks, where the extraction gives its wires half the
-capacitance that the estimate does. No clean `make signoff` of the new flow
-has been run, so every figure below is still release 1.0's.
+**Release 1.1 (the top's hold closed before detailed routing, and the area and
+power that recovers) is in progress and not released.** The flow now routes
+the top's global route without slack ordering, so that every session sees the
+same route, repairs hold again on the last global route, carries the clock
+tree's upper nets on a rule of their own so that they take the clock layers,
+and keeps the lockup latches' clock chains (runs of 2026-12-26); since 172f36d
+no clock wire crosses the bank row in a channel between banks, where the
+extraction gave the tree's trunk half the estimate's capacitance (the root
+feed runs up the west strip, the tree's south half is fed from the feed's foot
+in the south band, and pins take taps from their own band), and the clock
+stage routes the tree globally and hangs each gate and bank pin again once
+from that route (run top-1.1-b, 2026-12-27). Figures and the attempts that did
+not work (a wide rule on the trunk, the root buffer in the south band,
+repeated corrections) are in `runs/top_clock_route.rst`. After detailed
+routing and extraction, before the final stage's rounds, top-1.1-b holds at FF
+-8.5 ps (TNS -363.6) against -51.3 ps (TNS -12,381.9) on top-1.1-a, and its
+register tree arrives within 5 ps of the global route's; `make hold-compare`
+still fails, since the gates' groups now come 38 to 45 ps earlier once
+extracted (change -28.5 to +22.6 ps). The rounds were not run on it, so the
+timing round's cell count, power and the final stage's time are not measured.
+No clean `make signoff` of the new flow has been run, so every figure below is
+still release 1.0's.
 
 Earlier builds of the same databases: run clean-1 (33746e2, three commands
 in one folder: the first stopped in the top's timing round, the second
@@ -129,14 +137,16 @@ only a few paths left (the routed timing round adds 1,562 cells at release
 1.0). Release 1.1's targets (at most 150 cells in the routed timing round,
 hold at FF after global route within 10 ps of hold after detailed routing,
 `make hold-compare`; fewer cells and less power than release 1.0 with its
-other targets held) are open: of the four causes in
-`runs/top_clock_route.rst`, three are fixed in the flow and measured at global
-route, the fourth (the trunk's wires between the banks) is not, and the
-comparison fails on run top-1.1-a (change -80.0 to +22.7 ps); that run's
-routed timing round added 801 cells in its repair (565 hold buffers), about
-half of release 1.0's 1,562, and its detailed route was not finished. `make signoff`
-runs `make hold-compare` as one of its steps, so until that cause is fixed it
-ends with that step failed, a listed miss.
+other targets held) are open. Of the four causes in
+`runs/top_clock_route.rst`, three were fixed in the flow on 2026-12-26 and the
+fourth, the trunk's wires in the channels between the banks, at 172f36d.
+Routed attempts at the hold comparison: top-1.1-a (change -80.0 to +22.7 ps,
+fails) and top-1.1-b (change -28.5 to +22.6 ps, 220 of 394 endpoints over 10 ps, fails; hold after extraction -8.5 ps against -51.3). Cells: top-1.1-b ends its
+global-route stage with 48,648 cells, 8,151 of them hold buffers, 5,960 of
+those bought in the clock stage on placement estimates; release 1.0's routed
+top has 48,712 after its routed round. `make signoff` runs `make hold-compare`
+as one of its steps, so until the comparison passes it ends with that step
+failed, a listed miss.
 
 Fixed at 771e214: from 37309eb on, `eco/tb.patch` did not apply (hunk 2, in a
 section of the test plan that 37309eb had edited), so a clean `make signoff`
@@ -175,9 +185,11 @@ M2 and M3 with FF alone and 153 um with SS and FF, hold at one merge flop
 +21.7 against -101.1 ps), and the router gives the clock layers (M4 to M7)
 only to clock nets with no flop on them, so the leaf nets lie 95% on M2 and
 M3 while the tree is estimated on M5; neither is fixed in release 1.0's
-databases; the flow since fixes both and the upper nets' layers, and a
-fourth cause, the trunk's wires between the banks, stays open
-(`runs/top_clock_route.rst`); so the plan's aim of a routed ECO with only a
+databases; the flow since fixes both and the upper nets' layers, and since 172f36d a
+fourth cause, the trunk's wires between the banks (`runs/top_clock_route.rst`);
+the clock stage's one correction from its own global route overshoots (the
+merge group 35 ps early at FF on top-1.1-b's route), and corrections repeated
+from further routes did not settle; so the plan's aim of a routed ECO with only a
 few paths left is not met, and the top's final stage takes four hours at 14
 router threads; the bank's placement sets two
 inverters' orientations differently from run to run (no effect after the scan
