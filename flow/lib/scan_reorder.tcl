@@ -65,18 +65,10 @@ set reorder_block [ord::get_db_block]
 # Repair buffers that serve only scan links come out, so that each link is a
 # plain net from one element to the next. The routed repair puts back what the
 # new order needs.
-# A lockup latch's clock pin is no scan link: its clock chain from the clock
-# balance stays, where taking it out hung the latches straight on the tree's
-# upper nets (eight on clknet_5_2_0_clk, release 1.0), which made those nets leaf
-# nets that the router keeps off the clock layers.
 proc scan_link_load {iterm} {
     set inst [$iterm getInst]
-    set pin [[$iterm getMTerm] getName]
-    if {$pin eq "SI"} {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
         return 1
-    }
-    if {$pin eq "CLK"} {
-        return 0
     }
     return [expr {[string match {scan_lockup*} [$inst getName]] || [string match {scan_invert*} [$inst getName]]}]
 }

@@ -22,12 +22,3 @@ set hold_margin 12
 # net that clocks their flops with the top's own (clock_balance.tcl).
 set clock_balanced_blocks {rru_bank}
 set clock_tree_options {-no_insertion_delay}
-
-# The global router orders nets by setup slack in its congestion passes by
-# default, so its result followed the corners loaded in the session: the merge
-# gate's first chain net ran 22 um on M2 and M3 with FF alone and 153 um with SS
-# and FF (run clean-1). Without that ordering the route is the same in every
-# session, and the last global route is repaired again, since the detailed
-# router follows it.
-set route_critical_nets 0
-set repair_final_route 1
