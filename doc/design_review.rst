@@ -131,8 +131,9 @@ followed top-route-1. Bench runs are named as in the test plan (``+test=NAME``).
        acknowledge was due and the APB master waited for ever.
      - medium
      - The pending access is held on the APB side and cleared only by the APB reset.
-       ``apb_pready`` stays low while the core is in reset, and the request is served
-       once the core is out of reset.
+       A core-register read or a ``CONTROL`` write that is not answered within three
+       ``clk`` cycles of the fall of ``rst_n`` waits with ``apb_pready`` low, and it is
+       served once the core is out of reset.
      - run ``reset_core`` (core reset during a counter read)
    * - P1
      - A post beat carrying segments ``4k - 3`` to ``4k`` touches up to three segment

@@ -465,14 +465,27 @@ completes within 16 ``apb_pclk`` cycles of its access phase when the core is out
 of reset. ``apb_pslverr`` is low otherwise.
 
 A counter read returns a value that the counter held at some cycle between the
-start of the access and its end. Counting events are visible to a read that starts
-8 ``clk`` cycles plus 2 ``apb_pclk`` cycles after the event, or later (after the
-done beat or drop at the placement port for ``DUP_COUNT`` and ``STALE_COUNT``,
-after the first beat's handshake for ``SYNDROME_COUNT``, after the handshake of the
-beat that shows the error for ``FRAMING_COUNT`` (the early ``tlast``, the first surplus
-beat, or the first beat of a zero-length response),
-after the header's handshake for ``POST_ERROR_COUNT``). A clear takes effect
-before the write completes. An event in the cycle the clear takes effect is not counted.
+start of the access and its end. A counting event is visible to a read that starts
+8 ``clk`` cycles plus 2 ``apb_pclk`` cycles after it, or later. The events are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Event
+   * - ``DUP_COUNTn``, ``STALE_COUNTn``
+     - the done beat or drop at the placement port
+   * - ``SYNDROME_COUNT``
+     - the handshake of the response's first beat
+   * - ``FRAMING_COUNT``
+     - the handshake of the beat that shows the error, which is the early ``rsp_tlast``,
+       the last expected beat (beat ``E - 1``) when it is taken without ``rsp_tlast``,
+       or the first beat of a zero-length response
+   * - ``POST_ERROR_COUNT``
+     - the handshake of the header
+
+A clear takes effect before the write completes. An event in the cycle the clear
+takes effect is not counted.
 
 Resets
 ------
@@ -505,13 +518,13 @@ During ``apb_presetn`` low, ``apb_pready`` is low. An access may start in the fi
 ``apb_pclk`` cycle after ``apb_presetn`` rises. It completes normally, with extra wait
 states while the APB side's reset synchronizer releases.
 
-An APB access to a core register (a counter, ``STATUS`` or ``CONTROL``) that is in
+A read of a counter, ``STATUS`` or ``CONTROL``, or a write to ``CONTROL``, that is in
 progress or starts while ``rst_n`` is low waits with ``apb_pready`` low. Once the core
 has left reset, the access completes: a read returns the value after reset (0 for
 counters), and a control write takes effect then. An access already answered when
-``rst_n`` falls (``apb_pready`` high, or rising within one ``clk`` cycle of the fall)
-completes with the value read before the reset. ``ID`` and ``CONFIG`` answer during
-a core reset too.
+``rst_n`` falls (``apb_pready`` high, or rising within three ``clk`` cycles of the fall)
+completes with the value read before the reset. ``ID``, ``CONFIG`` and every access
+that ends with ``apb_pslverr`` answer during a core reset too.
 
 ECO revision
 ------------
