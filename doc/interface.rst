@@ -38,6 +38,8 @@ Clocks and resets
    * - ``apb_presetn``
      - APB reset, active low. Asserts asynchronously and is released through a synchronizer.
 
+Either clock may run slower than its rate, as long as ``clk`` is at least as fast as ``apb_pclk``.
+
 Ports
 -----
 
@@ -322,6 +324,8 @@ tag of a class retires when it is done, with one completion on ``cpl_*``.
 At most one completion leaves per cycle. When several classes have a done oldest
 tag, they are served round robin: after a completion from class ``c``, classes
 ``c + 1, c + 2, ...`` (mod 8) come first. After reset the search starts at class 0.
+A class whose oldest tag's done beat is taken in cycle ``d`` takes part in the round
+robin for completions offered from cycle ``d + 3`` on.
 A completion is never offered before its done beat is taken, and ``cpl_data`` stays
 fixed while ``cpl_valid`` is high and ``cpl_ready`` low.
 
@@ -340,7 +344,8 @@ that rising edge).
      - The second sees the first's landing. A repeat of the same segment is a duplicate.
    * - Same segment twice, any spacing
      - The first accepted complete-length one lands it; any later one is a duplicate.
-   * - Post header of tag ``T`` at ``s``, response first beat of ``T`` at ``t``
+   * - Header of tag ``T`` at ``s``, in a post that is taken, and response first beat
+       of ``T`` at ``t``
      - ``t < s``: judged against the old post. ``t = s`` or ``t = s + 1``: stale.
        ``t >= s + 2``: judged against the new post.
    * - Offset beat at ``s``, response for one of its segments at ``t``
@@ -366,7 +371,8 @@ The requester (the NIC's read engine) must:
   can still fall into, so that ``(P - B) mod 2^24`` of every late response is at or above
   the new count (RDMA's advancing PSNs give this when the window moves on by more than
   the responses that can still be in flight);
-* send each response's beats back to back in one AXI4-Stream packet, as AXI4-Stream requires.
+* send each response's beats in one AXI4-Stream packet, with no beat of another response
+  between them. Idle cycles between its beats are allowed.
 
 Responses that break the first rule may be judged against the old post or placed with
 an old offset, but never corrupt another tag.
@@ -384,9 +390,7 @@ A credit comes back when its beat leaves on the placement port or is dropped.
   ``rsp_tready`` is low in cycle ``p + 1``.
 * A dropped beat (every beat of a stale, duplicate or zero-length response that
   is not surplus) accepted in cycle ``t`` frees its credit from cycle ``t + 10``.
-  The beat is dropped at the placement port in cycle ``t + 11``, the cycle in which
-  it would have been valid there (see Latency). ``DUP_COUNT`` and ``STALE_COUNT``
-  take their event from the drop of the response's first beat.
+  The beat is dropped in cycle ``t + 11``, also while the host stalls.
 
 With ``plc_tready`` held high, a beat accepted in cycle ``t`` leaves in ``t + 11``
 and holds its credit in cycles ``t`` to ``t + 12``, so at most 13 credits are out
@@ -404,8 +408,9 @@ Latency
 Without contention (the host ready, the unit idle), the first placement beat of
 a response whose first beat is accepted in cycle ``t`` is valid in cycle
 ``t + 11``, and its later beats follow one per cycle as they were accepted.
-A done beat taken in cycle ``d`` gives a completion valid no later than ``d + 3``
-when the completion port is free.
+When the oldest tag of a class is done by a beat taken in cycle ``d``, ``cpl_valid``
+is high no later than cycle ``d + 3``, or the cycle after the last completion
+handshake if that is later.
 
 Registers
 ---------
@@ -413,7 +418,8 @@ Registers
 32-bit registers on APB3, word addressed (``apb_paddr[1:0]`` ignored).
 Counters are 32 bits and wrap. A counter's value is read through a crossing into
 the core domain, so a read or a control write has wait states. Registers in the
-APB domain (``ID``, ``CONFIG``) answer without wait states.
+APB domain (``ID``, ``CONFIG``), and every access that ends with ``apb_pslverr``,
+answer without wait states.
 
 .. list-table::
    :header-rows: 1
@@ -437,7 +443,8 @@ APB domain (``ID``, ``CONFIG``) answer without wait states.
    * - ``0x00C``
      - ``STATUS``
      - RO
-     - ``[7:0]`` open tags, ``[14:8]`` staging entries in use
+     - ``[7:0]`` open tags. ``[14:8]`` credits held (see Flow control and throughput),
+       a beat counted from two cycles after it is accepted
    * - ``0x010`` + 4n
      - ``DUP_COUNTn``
      - RO
@@ -464,9 +471,10 @@ with ``apb_pslverr`` high, read data 0 and no effect. A read or control write
 completes within 16 ``apb_pclk`` cycles of its access phase when the core is out
 of reset. ``apb_pslverr`` is low otherwise.
 
-A counter read returns a value that the counter held at some cycle between the
-start of the access and its end. A counting event is visible to a read that starts
-8 ``clk`` cycles plus 2 ``apb_pclk`` cycles after it, or later. The events are:
+An access starts with its setup phase. A counter read returns a value that the
+counter held at some cycle between the start of the access and its end. A counting
+event is visible to a read that starts 8 ``clk`` cycles plus 2 ``apb_pclk`` cycles
+after it, or later. The events are:
 
 .. list-table::
    :header-rows: 1
@@ -474,7 +482,7 @@ start of the access and its end. A counting event is visible to a read that star
    * - Counter
      - Event
    * - ``DUP_COUNTn``, ``STALE_COUNTn``
-     - the done beat or drop at the placement port
+     - the drop of the response's first beat
    * - ``SYNDROME_COUNT``
      - the handshake of the response's first beat
    * - ``FRAMING_COUNT``
@@ -502,7 +510,8 @@ Resets
        The SRAM contents are kept but are unreachable, since no tag has a post.
    * - ``apb_presetn`` alone
      - 40 ns and 4 ``apb_pclk`` cycles
-     - the APB interface. An access in progress is abandoned. Core state and counters are kept.
+     - the APB interface. Core state and counters are kept. An access in progress is abandoned.
+       An abandoned control write clears every counter or none.
    * - both
      - the longer of the two
      - everything above
@@ -536,9 +545,9 @@ error does. Everything above holds for it except the following.
   window and that does not meet a post of its tag, completes the request at once:
   every segment is marked landed and the completion carries the error bit.
 * This holds for a zero-length response and for a response that would otherwise be
-  a duplicate. Such a response is not dropped. It gives one placement beat per beat,
-  with no strobes, and the done flag on its last beat, so the completion still
-  follows its done beat. A duplicate's payload is not written again.
+  a duplicate. Such a response is not dropped. It gives one placement beat per beat
+  (surplus beats aside), with no strobes, and the done flag on its last beat, so the
+  completion still follows its done beat. A duplicate's payload is not written again.
 * Any later response of the request is a duplicate.
 * A request that is already complete is not completed again.
 
