@@ -13,8 +13,10 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile*]
 
 # scan
-# Shift mode: the enable is held high so that every scan flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# Every scan flop takes its scan input. The value is held on the flops' enables
+# and not on scan_en, because a clock gate whose test enable is held high passes
+# no rising edge in the timer, which leaves the scan links of its flops untimed.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
 
 # port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

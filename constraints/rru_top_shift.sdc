@@ -1,6 +1,8 @@
 # rru_top, scan shift mode (ps, fF)
 
 # clocks
+# In shift both ports carry one tester clock, in phase, so the two clocks are
+# related and the scan links between them are timed like any other.
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
 set_clock_uncertainty -setup 30 [get_clocks {clk apb_pclk}]
@@ -14,8 +16,10 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile*]
 
 # scan
-# Shift mode: the enable is held high so that every scan flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# Every scan flop takes its scan input. The value is held on the flops' enables
+# and not on scan_en, because a clock gate whose test enable is held high passes
+# no rising edge in the timer, which leaves the scan links of its flops untimed.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
 
 # port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -71,12 +75,8 @@ set_max_delay -ignore_clock_latency 1111 -from [get_ports {rst_n apb_presetn}]
 set_false_path -hold -from [get_ports {rst_n apb_presetn}]
 
 # crossings between clk and apb_pclk
-# The clocks are asynchronous and every crossing goes through a synchronizer or
-# a held handshake word, so only the wire and gate delay is bounded.
-set_max_delay -ignore_clock_latency 1111 -from [get_clocks clk] -to [get_clocks apb_pclk]
-# The same bound from the APB side into the core.
-set_max_delay -ignore_clock_latency 1111 -from [get_clocks apb_pclk] -to [get_clocks clk]
-# Asynchronous clocks have no hold relation, core to APB.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
-# Asynchronous clocks have no hold relation, APB to core.
-set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
+# While scan_en is high no scan flop takes its D input, so a path from the APB
+# clock that ends at a D pin has no hold relation in shift. This covers the
+# functional crossings into the core, where the two clocks' insertion delays
+# differ by over 100 ps. The scan links end at SI pins and keep their checks.
+set_false_path -hold -from [get_clocks apb_pclk] -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]

@@ -4,7 +4,7 @@ FLAT_TOP_NETLIST ?= $(or $(TOP_BUILD),build/rru_top)/6_final.v
 FLAT_TOP_SPEF ?= $(or $(TOP_BUILD),build/rru_top)/6_final.spef
 FLAT_BANK_NETLIST ?= $(or $(BANK_BUILD),build/rru_bank)/6_final.v
 FLAT_BANK_SPEF ?= $(or $(BANK_BUILD),build/rru_bank)/6_final.spef
-FLAT_MODES ?= func shift
+FLAT_MODES ?= func shift scan_enable
 FLAT_CORNERS ?= ss ff
 FLAT_STA_OUT ?= build/flat_sta
 

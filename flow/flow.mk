@@ -244,9 +244,34 @@ $(TOP_BUILD)/feed.toml: $(call hashed,$(TOP_BUILD)/2_floorplan.odb scripts/feed_
 eco-room-bank: $(BANK_BUILD)/6_final.odb
 	ECO_ROOM=1 LEVEL=rru_bank BUILD=$(BANK_BUILD) DATABASE=$< $(OPENROAD) flow/lib/eco_room.tcl
 
-# CI: the bank through placement, held to its constraints, macros and supplies
-ci-flow: $(BANK_BUILD)/3_place.odb
-	LEVEL=rru_bank BUILD=$(BANK_BUILD) $(OPENROAD) -log $(BANK_BUILD)/check_flow.log flow/lib/check_flow.tcl
+# CI: the bank through scan stitching, held to its constraints in every mode,
+# macros and supplies. check-flow-top does the same on the top's stitched
+# database, outside CI.
+CHECK_MODES := func shift scan_enable
+check_flow = failed=0; for mode in $(CHECK_MODES); do \
+	  LEVEL=$(1) BUILD=$(2) BLOCK_VIEWS=$(BANK_BUILD) DATABASE=$(2)/3_scan.odb MODE=$$mode \
+	    $(OPENROAD) -log $(2)/check_flow_$$mode.log flow/lib/check_flow.tcl > /dev/null || failed=1; \
+	  grep -h -E '^flow check|^FLOW CHECK|^  ' $(2)/check_flow_$$mode.log | head -20; \
+	done; exit $$failed
+
+.PHONY: check-flow-top ci-flow-selftest
+ci-flow: $(BANK_BUILD)/3_scan.odb
+	@$(call check_flow,rru_bank,$(BANK_BUILD))
+
+check-flow-top: $(TOP_BUILD)/3_scan.odb
+	@$(call check_flow,rru_top,$(TOP_BUILD))
+
+# The check must fail on shift constraints that hold scan_en on the port, which
+# leaves the flops behind clock gates without a clock in that mode.
+ci-flow-selftest: $(BANK_BUILD)/3_scan.odb
+	@mkdir -p $(BANK_BUILD)/selftest
+	patch -s -o - constraints/rru_bank_shift.sdc tests/cases/shift_case_on_port.patch > $(BANK_BUILD)/selftest/port_case.sdc
+	@if LEVEL=rru_bank BUILD=$(BANK_BUILD) DATABASE=$(BANK_BUILD)/3_scan.odb MODE=shift SDC=$(BANK_BUILD)/selftest/port_case.sdc \
+	    $(OPENROAD) -log $(BANK_BUILD)/selftest/check_flow_port_case.log flow/lib/check_flow.tcl > /dev/null; then \
+	  echo "ci-flow-selftest: FAIL, the check passed the port case"; exit 1; fi
+	@grep -q 'check_setup in shift mode' $(BANK_BUILD)/selftest/check_flow_port_case.log || { echo "ci-flow-selftest: FAIL, the check failed for another reason"; exit 1; }
+	@grep -m1 'unconstrained endpoints' $(BANK_BUILD)/selftest/check_flow_port_case.log
+	@echo "ci-flow-selftest: pass, the port case fails the shift-mode check"
 
 # floorplan and scan targets
 check-floorplan-bank: $(BANK_BUILD)/3_place.odb

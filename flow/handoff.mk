@@ -1,10 +1,10 @@
 # Hand-off views of both revisions, collected from their final databases
 #
 # build/handoff/REVISION/LEVEL holds the GDS (the top with the banks' stream
-# merged), the final netlist, the parasitics, the SDC of each mode and, for
-# the bank, its abstract (LEF and Liberty at SS, TT and FF). The kit's
-# extraction rules have one corner, so one SPEF serves every corner and is
-# given under each corner's name.
+# merged), the final netlist, the parasitics, the SDC of each mode (func, shift
+# and scan_enable) and, for the bank, its abstract (LEF and Liberty at SS, TT
+# and FF). The kit's extraction rules have one corner, so one SPEF serves
+# every corner and is given under each corner's name.
 
 HANDOFF := build/handoff
 
@@ -29,7 +29,7 @@ handoff-$(1): $(2)/6_final.gds $(2)/6_final.v $(2)/6_final.spef $(2)/rru_bank.le
 	  for corner in ss tt ff; do \
 	    cp $$$$( [ $$$$level = rru_bank ] && echo $(2) || echo $(3) )/6_final.spef $(HANDOFF)/$(1)/$$$$level/$$$$level.$$$$corner.spef; \
 	  done; \
-	  for mode in func shift; do cp constraints/$$$${level}_$$$$mode.sdc $(HANDOFF)/$(1)/$$$$level/; done; \
+	  for mode in func shift scan_enable; do cp constraints/$$$${level}_$$$$mode.sdc $(HANDOFF)/$(1)/$$$$level/; done; \
 	done
 endef
 

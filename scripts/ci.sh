@@ -33,6 +33,7 @@ step eco-patch     make eco-rtl
 step four-state     make four-state
 step four-state-self make four-state-selftest
 step flow-bank      make ci-flow
+step flow-bank-self make ci-flow-selftest
 step early-bank     signoff run signoff/rru_bank.toml --early build/rru_bank/3_place.odb -j 4 --out build/ci/signoff-early-bank
 step synth-top      make synth-top
 step early-top      signoff run signoff/rru_top.toml --early build/rru_top/1_synth.v -j 4 --out build/ci/signoff-early-top

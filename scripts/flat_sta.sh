@@ -9,7 +9,8 @@ BANK_SPEF=${BANK_SPEF:-build/rru_bank/6_final.spef}
 BANK_SPEFS=${BANK_SPEFS:-"u_bank0=$BANK_SPEF u_bank1=$BANK_SPEF u_bank2=$BANK_SPEF u_bank3=$BANK_SPEF"}
 SDC_FUNC=${SDC_FUNC:-constraints/rru_top_func.sdc}
 SDC_SHIFT=${SDC_SHIFT:-constraints/rru_top_shift.sdc}
-MODES=${MODES:-"func shift"}
+SDC_SCAN_ENABLE=${SDC_SCAN_ENABLE:-constraints/rru_top_scan_enable.sdc}
+MODES=${MODES:-"func shift scan_enable"}
 CORNERS=${CORNERS:-"ss ff"}
 OUT=${OUT:-build/flat_sta}
 JOBS=${JOBS:-4}
@@ -41,6 +42,7 @@ for mode in $MODES; do
     case $mode in
         func) inputs+=("$SDC_FUNC") ;;
         shift) inputs+=("$SDC_SHIFT") ;;
+        scan_enable) inputs+=("$SDC_SCAN_ENABLE") ;;
         *) reasons+=("input: no constraints for mode $mode") ;;
     esac
 done
@@ -72,6 +74,7 @@ for mode in $MODES; do
         done
         sdc=$SDC_FUNC
         [ "$mode" = shift ] && sdc=$SDC_SHIFT
+        [ "$mode" = scan_enable ] && sdc=$SDC_SCAN_ENABLE
         (
             CORNER=$corner MODE=$mode SDC=$sdc TOP_NETLIST=$TOP_NETLIST BANK_NETLIST=$BANK_NETLIST \
                 TOP_SPEF=$TOP_SPEF BANK_SPEFS=$BANK_SPEFS REPORTS=$OUT/$run \
@@ -87,7 +90,7 @@ wait
 # A run passes with no fail line from its session, no setup or hold slack
 # below 0 and at most MAX_UNCONSTRAINED unconstrained endpoints.
 number='^-?[0-9]+(\.[0-9]+)?$'
-table=$(printf '%-6s %-6s %10s %12s %9s %12s %13s %11s' mode corner "setup WNS" "setup TNS" "hold WNS" "hold TNS" unconstrained unannotated)
+table=$(printf '%-11s %-6s %10s %12s %9s %12s %13s %11s' mode corner "setup WNS" "setup TNS" "hold WNS" "hold TNS" unconstrained unannotated)
 for run in "${runs[@]}"; do
     mode=${run%_*}
     corner=${run#*_}
@@ -112,7 +115,7 @@ for run in "${runs[@]}"; do
     # SPEF reader warnings mean names that do not match the netlists.
     spef_warnings=$(grep -cE '^Warning 16(4[5-9]|5[0-7]):' "$OUT/$run/sta.log")
     [ "$spef_warnings" -eq 0 ] || reasons+=("$run: spef: $spef_warnings reader warnings for names not in the netlists")
-    unknown=$(grep -vE '^(corner|mode|liberty|bank_instances|black_boxes|cells_without_pins|spef|mean_arrival|reference|unannotated|unannotated_drivers|partial_drivers|drivers_without_loads|drivers_lacking_parasitics|(setup|hold)_(wns|tns|violations)|unconstrained_endpoints|unclocked_register_pins|bank_inputs_listed|fail|done)( |$)' "$results")
+    unknown=$(grep -vE '^(corner|mode|liberty|bank_instances|black_boxes|cells_without_pins|spef|mean_arrival|reference|unannotated|unannotated_drivers|partial_drivers|drivers_without_loads|drivers_lacking_parasitics|(setup|hold)_(wns|tns|violations)|unconstrained_endpoints|unclocked_register_pins|bank_inputs_listed|scan_en_paths|scan_en_delay|scan_en_slack|fail|done)( |$)' "$results")
     [ -z "$unknown" ] || reasons+=("$run: unparsed result line: $(head -1 <<< "$unknown")")
 
     declare -A value=()
@@ -137,13 +140,26 @@ for run in "${runs[@]}"; do
     if [ "$count" != - ] && [ "$count" -gt "$MAX_UNCONSTRAINED" ]; then
         reasons+=("$run: $count unconstrained endpoints, more than $MAX_UNCONSTRAINED, listed in $OUT/$run/unconstrained.rpt")
     fi
-    table+=$'\n'$(printf '%-6s %-6s %10s %12s %9s %12s %13s %11s' "$mode" "$corner" "${value[setup_wns]}" "${value[setup_tns]}" \
+    table+=$'\n'$(printf '%-11s %-6s %10s %12s %9s %12s %13s %11s' "$mode" "$corner" "${value[setup_wns]}" "${value[setup_tns]}" \
         "${value[hold_wns]}" "${value[hold_tns]}" "${value[unconstrained_endpoints]}" "${value[drivers_lacking_parasitics]}")
     unset value
+    if [ "$mode" = scan_enable ]; then
+        read -r _ delay pin < <(grep '^scan_en_delay ' "$results") || true
+        slack=$(awk '$1 == "scan_en_slack" {print $2}' "$results")
+        paths=$(awk '$1 == "scan_en_paths" {print $2}' "$results")
+        if [[ ${delay:-} =~ $number && $slack =~ $number ]]; then
+            side=farthest
+            [ "$corner" = ff ] && side=nearest
+            enables+=$'\n'"scan_en at $corner: $paths enables, $side ${delay} ps from the port ($pin), worst slack $slack ps"
+        else
+            reasons+=("$run: unparsed or missing scan_en figures")
+        fi
+    fi
 done
 
 {
     echo "rru_top flat timing (ps), reports in $OUT/<mode>_<corner>/"
     echo "$table"
+    [ -z "${enables:-}" ] || echo "${enables#$'\n'}"
 } | tee -a "$OUT/summary.txt"
 verdict

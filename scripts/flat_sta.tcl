@@ -182,14 +182,6 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-# With scan_en held at 1 on the port, OpenSTA takes the clock gates' test
-# enable as true and passes only the falling edge through them, which leaves
-# every gated flop untimed. In shift mode the value is held on the scan flops'
-# enables instead, and the gates see a free test enable.
-if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-    set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
-}
 foreach clock [all_clocks] {
     set name [get_name $clock]
     result mean_arrival $name [format %.1f [mean_clock_arrival $name]]
@@ -274,6 +266,35 @@ foreach error [sta::check_timing_cmd 0 0 0 1 0 0 0] {
     incr unclocked [expr {[llength $error] - 1}]
 }
 result unclocked_register_pins $unclocked
+
+# scan_en in the scan enable mode: its paths to the enables, the delay from the
+# port to the farthest enable (slow corner) or the nearest (fast corner), and
+# the worst slack among them
+if {$mode eq "scan_enable"} {
+    set side [expr {$corner eq "ff" ? "min" : "max"}]
+    set ends [find_timing_paths -from [get_ports scan_en] -path_delay $side -group_path_count 1000000 -endpoint_path_count 1]
+    set extreme ""
+    set worst ""
+    foreach end $ends {
+        set path [$end path]
+        set delay [expr {([$end data_arrival_time] - [[$path start_path] arrival]) * 1e12}]
+        if {$extreme eq "" || ($side eq "max" ? $delay > $extreme : $delay < $extreme)} {
+            set extreme $delay
+            set extreme_pin [get_full_name [$end pin]]
+        }
+        set slack [expr {[$end slack] * 1e12}]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    result scan_en_paths [llength $ends]
+    if {![llength $ends]} {
+        fail "scan_en: no timed path from scan_en in the scan enable mode"
+    } else {
+        result scan_en_delay [format %.1f $extreme] $extreme_pin
+        result scan_en_slack [format %.1f $worst]
+    }
+}
 
 # Setup slack at each bank input, for the top's routed timing round
 # (flow/lib/eco_timing.tcl): the worst slack among the bank's own loads of the

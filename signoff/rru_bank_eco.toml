@@ -17,6 +17,11 @@ sdc = ["constraints/rru_bank_func.sdc"]
 name = "shift"
 sdc = ["constraints/rru_bank_shift.sdc"]
 
+# scan_en free, timed to every enable against the shift clock
+[[mode]]
+name = "scan_enable"
+sdc = ["constraints/rru_bank_scan_enable.sdc"]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["build/eco/rtl/macros/fakeregfile_128x64.sv"]
@@ -25,6 +30,13 @@ model = ["build/eco/rtl/macros/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["build/eco/rtl/macros/fakeregfile_64x64.sv"]
+
+# the scan enable mode runs on the shift clock
+[[timing.clock]]
+name = "clk"
+modes = ["scan_enable"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
 
 # Bank budgets from the top's floorplan (design plan, timing budgets)
 [[timing.port]]
@@ -53,7 +65,7 @@ output_ns = [0.0, 0.600]
 # scan shift at 100 MHz keeps the functional budgets
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "scan_enable"]
 input_ns = [0.0, 0.600]
 output_ns = [0.0, 0.600]
 

@@ -24,6 +24,11 @@ sdc = ["constraints/rru_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/rru_top_shift.sdc"]
 
+# scan_en free, timed to every enable against the shift clock
+[[mode]]
+name = "scan_enable"
+sdc = ["constraints/rru_top_scan_enable.sdc"]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["build/eco/rtl/macros/fakeregfile_128x64.sv"]
@@ -37,6 +42,19 @@ name = "rru_bank"
 lef = "build/eco/rru_bank/rru_bank.lef"
 gds = "build/eco/rru_bank/6_final.gds"
 lib = { slow = "build/eco/rru_bank/rru_bank_ss.lib", typical = "build/eco/rru_bank/rru_bank_tt.lib", fast = "build/eco/rru_bank/rru_bank_ff.lib" }
+
+# the scan enable mode runs on the shift clocks
+[[timing.clock]]
+name = "clk"
+modes = ["scan_enable"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "apb_pclk"
+modes = ["scan_enable"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
 
 # Ready signals: the far neighbours' budgets, as for the forward signals (design review S3)
 [[timing.port]]
@@ -69,55 +87,61 @@ output_ns = [0.0, 0.500]
 # scan shift at 100 MHz keeps the functional budgets
 [[timing.port]]
 name = ["rsp_*"]
-modes = ["shift"]
+modes = ["shift", "scan_enable"]
 input_ns = [0.0, 0.500]
 
 [[timing.port]]
 name = ["rsp_tready"]
-modes = ["shift"]
+modes = ["shift", "scan_enable"]
 output_ns = [0.0, 0.500]
 
 [[timing.port]]
 name = ["post_*"]
-modes = ["shift"]
+modes = ["shift", "scan_enable"]
 input_ns = [0.0, 0.450]
 
 [[timing.port]]
 name = ["post_ready"]
-modes = ["shift"]
+modes = ["shift", "scan_enable"]
 output_ns = [0.0, 0.450]
 
 [[timing.port]]
 name = ["plc_*"]
-modes = ["shift"]
+modes = ["shift", "scan_enable"]
 output_ns = [0.0, 0.610]
 
 [[timing.port]]
 name = ["plc_tready"]
-modes = ["shift"]
+modes = ["shift", "scan_enable"]
 input_ns = [0.0, 0.610]
 
 [[timing.port]]
 name = ["cpl_*"]
-modes = ["shift"]
+modes = ["shift", "scan_enable"]
 output_ns = [0.0, 0.450]
 
 [[timing.port]]
 name = ["cpl_ready"]
-modes = ["shift"]
+modes = ["shift", "scan_enable"]
 input_ns = [0.0, 0.450]
 
 [[timing.port]]
 name = ["apb_*"]
-modes = ["shift"]
+modes = ["shift", "scan_enable"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
-modes = ["shift"]
+modes = ["shift", "scan_enable"]
 input_ns = [0.0, 0.500]
 output_ns = [0.0, 0.500]
+
+# the tester's scan enable, from the south edge like the scan inputs
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift", "scan_enable"]
+input_ns = [0.0, 0.500]
 
 [[timing.port]]
 name = "*"
@@ -200,7 +224,7 @@ reason = "core reset, asserted at once and released through a reset synchroniser
 scheme = "other"
 from = ["scan_lockup_bank0_3"]
 to = ["u_bank0.scan_in"]
-reason = "scan path from the APB flops of chain 3 into u_bank0; in func mode scan_en holds every scan enable low, so the bank's first scan flop never takes it"
+reason = "scan path from the APB flops of chain 3 into u_bank0. In the scan modes apb_pclk and clk are one tester clock in phase, the link is timed, and the lockup latch holds the bit for half a period; in func mode scan_en holds every scan enable low, so the bank's first scan flop never takes it"
 
 # The ECO changes only the bank, so the top keeps the base's cells, wires,
 # clock tree, pins and outline; the routed timing ECO may add or resize a few

@@ -1,30 +1,48 @@
-# CI checks on a placed level: names in both SDCs, unconstrained endpoints,
-# macro legality and supply connections. Any failure stops with exit status 1.
+# CI checks on a placed and stitched level: names in the constraints and
+# unconstrained endpoints in each mode, macro legality and supply connections.
+# One mode a session, since each SDC stands alone. Any failure stops with exit
+# status 1.
 source flow/lib/session.tcl
-read_db $build/3_place.odb
+set database $::env(DATABASE)
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+read_db $database
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set failures {}
 
-# Every name in the constraints matches an object, and every endpoint has a
-# constraint in the functional mode. The shift SDC is read afterwards for its
-# names only, because it adds to the functional constraints instead of
-# replacing them.
-proc read_checked {sdc} {
-    utl::teeStringBegin
-    read_sdc $sdc
-    set messages [utl::teeStringEnd]
-    foreach line [split $messages \n] {
-        if {[regexp {not found|no valid objects} $line]} {
-            lappend ::failures "$sdc: $line"
+proc finish_check {} {
+    if {[llength $::failures]} {
+        puts "FLOW CHECK FAILED on $::database in $::mode mode, [llength $::failures] faults:"
+        foreach failure [lrange $::failures 0 49] {
+            puts "  $failure"
         }
+        exit 1
+    }
+    puts "flow check passed: $::database in $::mode mode"
+    exit 0
+}
+
+# every name in the mode's constraints matches an object, and every endpoint
+# has a constraint
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/${level}_$mode.sdc"}]
+if {![file exists $sdc]} {
+    lappend failures "no constraints for $mode mode: $sdc"
+    finish_check
+}
+utl::teeStringBegin
+read_sdc $sdc
+set messages [utl::teeStringEnd]
+foreach line [split $messages \n] {
+    if {[regexp {not found|no valid objects} $line]} {
+        lappend failures "$sdc: $line"
     }
 }
-read_checked $sdc_func
 if {![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks]} {
-    lappend failures "check_setup: unconstrained endpoints, unclocked registers or loops (listed above)"
+    lappend failures "check_setup in $mode mode: unconstrained endpoints, unclocked registers or loops (listed above)"
 }
-read_checked $sdc_shift
+if {$mode ne "func"} {
+    finish_check
+}
 
 # macros placed and fixed, inside the core, on the manufacturing grid, apart from each other
 set core [$block getCoreArea]
@@ -75,11 +93,4 @@ foreach net {VDD VSS} {
     }
 }
 
-if {[llength $failures]} {
-    puts "FLOW CHECK FAILED on $build/3_place.odb, [llength $failures] faults:"
-    foreach failure [lrange $failures 0 49] {
-        puts "  $failure"
-    }
-    exit 1
-}
-puts "flow check passed: $build/3_place.odb"
+finish_check
