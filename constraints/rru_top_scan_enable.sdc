@@ -1,6 +1,8 @@
 # rru_top, scan enable mode: scan_en switching between shift and capture (ps, fF)
 
 # clocks
+# In the scan modes both ports carry one tester clock, in phase, so the two
+# clocks are related and the scan links between them are timed like any other.
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
 set_clock_uncertainty -setup 30 [get_clocks {clk apb_pclk}]
@@ -61,9 +63,6 @@ set_output_delay {*}$apb -min 0 [get_ports -filter "direction == output" apb_*]
 # scan ports, from and to the chip's test pins on the south edge
 set_input_delay {*}$core -max 500 [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[*]}]
-# scan_en also reaches the APB flops' enables, so it is timed against both clocks.
-set_input_delay {*}$apb -add_delay -max 500 [get_ports scan_en]
-set_input_delay {*}$apb -add_delay -min 0 [get_ports scan_en]
 set_output_delay {*}$core -max 500 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
@@ -75,18 +74,7 @@ set_max_delay -ignore_clock_latency 1111 -from [get_ports {rst_n apb_presetn}]
 set_false_path -hold -from [get_ports {rst_n apb_presetn}]
 
 # crossings between clk and apb_pclk
-# In capture the two clocks cross as in functional operation, through a
-# synchronizer or a held handshake word, so only the wire and gate delay is
-# bounded. The scan links between the two clocks are timed in shift mode.
-set_max_delay -ignore_clock_latency 1111 -from [get_clocks clk] -to [get_clocks apb_pclk]
-# The same bound from the APB side into the core.
-set_max_delay -ignore_clock_latency 1111 -from [get_clocks apb_pclk] -to [get_clocks clk]
-# The crossings have no hold relation, core to APB.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
-# The crossings have no hold relation, APB to core.
-set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
-# scan_en is timed against the clock of each enable that it reaches, so its
-# input delay on the other clock starts no path across the two.
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks apb_pclk]
-# The same for its delay on the APB clock and the core's enables.
-set_false_path -from [get_clocks apb_pclk] -through [get_ports scan_en] -to [get_clocks clk]
+# The functional crossings from the APB side into the core are taken only in
+# capture, which crosses the two clocks asynchronously, as in functional
+# operation, so they have no hold relation here. The functional mode bounds them.
+set_false_path -hold -from [get_cells {u_regs.request_reg u_regs.access_clear_reg u_regs.access_word*}] -to [get_clocks clk]

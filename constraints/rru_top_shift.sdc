@@ -1,8 +1,8 @@
 # rru_top, scan shift mode (ps, fF)
 
 # clocks
-# In shift both ports carry one tester clock, in phase, so the two clocks are
-# related and the scan links between them are timed like any other.
+# In the scan modes both ports carry one tester clock, in phase, so the two
+# clocks are related and the scan links between them are timed like any other.
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
 set_clock_uncertainty -setup 30 [get_clocks {clk apb_pclk}]
@@ -75,8 +75,8 @@ set_max_delay -ignore_clock_latency 1111 -from [get_ports {rst_n apb_presetn}]
 set_false_path -hold -from [get_ports {rst_n apb_presetn}]
 
 # crossings between clk and apb_pclk
-# While scan_en is high no scan flop takes its D input, so a path from the APB
-# clock that ends at a D pin has no hold relation in shift. This covers the
-# functional crossings into the core, where the two clocks' insertion delays
-# differ by over 100 ps. The scan links end at SI pins and keep their checks.
-set_false_path -hold -from [get_clocks apb_pclk] -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
+# While scan_en is high no scan flop takes its D input, so the functional
+# crossings from the APB side into the core, which end at D pins, have no hold
+# relation in shift. The two clocks' insertion delays differ by over 100 ps
+# there. The scan links from these registers run to APB flops and keep their checks.
+set_false_path -hold -from [get_cells {u_regs.request_reg u_regs.access_clear_reg u_regs.access_word*}] -to [get_clocks clk]
