@@ -11,7 +11,7 @@ rru_bank,period_ns,1.111
 rru_bank,power_mw,49.2598
 rru_bank,setup_slack_ns,0.013992
 rru_bank,synth_cells,22016
-rru_bank,timed_endpoints,24058
+rru_bank,timed_endpoints,41534
 rru_bank,wire_length_um,242307
 rru_bank-eco,bench_header_latency_cycles,11
 rru_bank-eco,bench_rsp_beats_per_kcycle,1000
@@ -26,7 +26,7 @@ rru_bank-eco,period_ns,1.111
 rru_bank-eco,power_mw,49.256
 rru_bank-eco,setup_slack_ns,0.006935
 rru_bank-eco,synth_cells,21387
-rru_bank-eco,timed_endpoints,24070
+rru_bank-eco,timed_endpoints,41555
 rru_bank-eco,wire_length_um,247291
 rru_top,bench_header_latency_cycles,11
 rru_top,bench_rsp_beats_per_kcycle,1000
