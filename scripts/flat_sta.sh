@@ -93,7 +93,7 @@ number='^-?[0-9]+(\.[0-9]+)?$'
 table=$(printf '%-11s %-6s %10s %12s %9s %12s %13s %11s' mode corner "setup WNS" "setup TNS" "hold WNS" "hold TNS" unconstrained unannotated)
 for run in "${runs[@]}"; do
     mode=${run%_*}
-    corner=${run#*_}
+    corner=${run##*_}
     results=$OUT/$run/results.txt
     rc=$(cat "$OUT/$run/rc" 2> /dev/null || echo none)
     case $rc in
