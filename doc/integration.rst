@@ -37,8 +37,8 @@ has a folder per level.
      - ``rru_top.ss.spef``, ``rru_top.tt.spef``, ``rru_top.ff.spef``
      - ``rru_bank.ss.spef``, ``rru_bank.tt.spef``, ``rru_bank.ff.spef``
    * - Constraints
-     - ``rru_top_func.sdc``, ``rru_top_shift.sdc``
-     - ``rru_bank_func.sdc``, ``rru_bank_shift.sdc``
+     - ``rru_top_func.sdc``, ``rru_top_shift.sdc``, ``rru_top_scan_enable.sdc``
+     - ``rru_bank_func.sdc``, ``rru_bank_shift.sdc``, ``rru_bank_scan_enable.sdc``
    * - Abstract
      - none
      - ``rru_bank.lef``, and ``rru_bank_ss.lib``, ``rru_bank_tt.lib``, ``rru_bank_ff.lib``
@@ -224,15 +224,15 @@ Clocks and resets
 
    * - Port
      - Functional mode
-     - Shift mode
+     - Shift and scan enable modes
      - Note
    * - ``clk``
      - 1.111 ns (900 MHz)
-     - 10 ns
+     - 10 ns, the tester clock
      - core clock, clocks the banks and the top's datapath
    * - ``apb_pclk``
-     - 10 ns (100 MHz)
-     - 10 ns
+     - 10 ns (100 MHz), asynchronous to ``clk``
+     - 10 ns, in shift the same tester clock as ``clk``, in phase
      - APB side of the register block only
    * - ``rst_n``
      - asserts asynchronously, released through a synchronizer on ``clk``
@@ -243,11 +243,16 @@ Clocks and resets
      -
      - active low
 
-The two clocks are asynchronous. Every signal between them crosses through a
-synchronizer or is held stable under a synchronized handshake, and the SDC
-bounds those paths by 1.111 ns with no hold relation. The SDC carries 30 ps of
-setup and 8 ps of hold uncertainty on both clocks and a 5% on-chip variation
-derate.
+In functional operation the two clocks are asynchronous. Every signal between
+them crosses through a synchronizer or is held stable under a synchronized
+handshake, and the functional SDC bounds those paths by 1.111 ns with no hold
+relation. In shift both pins must be driven by one tester clock, in phase.
+Chain 3 crosses from ``clk`` into ``apb_pclk`` and back, and its lockup latches
+give those links half a period of margin only when the two clocks arrive
+together, so the shift SDC times the two clocks as related. Only the
+functional crossings from the APB registers into the core, which end at D
+inputs that no flop takes in shift, have no hold check there. Every SDC carries 30 ps of setup and 8 ps of hold uncertainty on both clocks and a 5%
+on-chip variation derate.
 
 A reset may fall at any time. Its assertion must reach every register and the
 forced handshake outputs within one core period, which the SDC checks from the
@@ -330,9 +335,9 @@ Every minimum delay is 0.
 
 Each ready signal takes the budget of its interface's far neighbour, so
 ``plc_tready`` has 610 ps and ``rsp_tready`` 500 ps like their data. The
-shift mode keeps every budget of the functional mode at its own period. Every
+scan modes keep every budget of the functional mode at their own period. Every
 input is taken as driven by a ``BUFx4_ASAP7_75t_R`` and every output as loaded
-with 4 fF. The same budgets, driver and load are held in the SDC of both modes
+with 4 fF. The same budgets, driver and load are held in the SDC of every mode
 and in the top's sign-off configuration (``signoff/rru_top.toml``, its
 ``[[timing.port]]`` entries), which checks that the SDC is no easier.
 
@@ -376,10 +381,30 @@ the bank's from ``build/rru_bank/scan_chains_cts.txt``. Both are written at the
 clock tree stage, where the chains are reordered by clock leaf. The unit holds
 30,116 scan flops in all (8,368 in the top, 5,437 in each bank).
 
-Shift runs at 100 MHz on both clocks with ``scan_en`` high, as constrained by
-``rru_top_shift.sdc``. Capture uses the functional clocks, so it is covered by
-the functional mode. In functional operation ``scan_en`` must be held low,
-because it also holds the clock gates open. The functional SDC sets it to 0.
+Shift runs at 100 MHz with ``scan_en`` high and both clock pins on one tester
+clock, in phase (Clocks and resets). ``rru_top_shift.sdc`` holds the value on
+every scan flop's enable rather than on ``scan_en``, so that the clock gates pass
+the clock and the scan links of the flops behind them are timed too. Capture
+uses the functional clocks, so it is covered by the functional mode. Across the
+two clocks capture is asynchronous, as in functional operation: patterns must
+not capture a crossing from the APB registers into the core on an edge that
+both clocks share. On such an edge those paths miss hold by up to 202.8 ps at
+FF (385 endpoints, flat timing of run shift-1), so a pattern pulses only one of
+the two clocks in a capture cycle, or masks those flops. In functional
+operation ``scan_en`` must be held low, because it also holds the clock gates
+open. The functional SDC sets it to 0.
+
+``scan_en`` itself is timed in the scan enable mode (``rru_top_scan_enable.sdc``,
+and ``rru_bank_scan_enable.sdc`` inside a bank), which holds no value on any
+enable. Its paths to the enables of all 30,116 scan flops and to every clock
+gate's test enable are checked against the 10 ns period, from its 500 ps budget
+at the unit's pin (600 ps at a bank's pin). Flat timing of the routed unit (run
+shift-1) puts the farthest enable (``plc_tstrb[6]_reg``) 3,981.0 ps from the
+``scan_en`` pin at SS, with 5,387.3 ps of setup slack left in the period, and the
+nearest 128.5 ps from it at FF, with 90.6 ps of hold slack. The tester may
+therefore change ``scan_en`` at any time from a clock edge to 500 ps after it,
+and the value settles at every enable before the next edge.
+
 ``make scan-shift-top`` shifts through every chain of the final netlists (the
 test plan, section Scan shift check).
 

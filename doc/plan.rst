@@ -298,8 +298,10 @@ Clocks
 ``clk`` is the only clock of the banks and of the top's datapath. ``apb_pclk``
 clocks the APB side of the register block only. The two are asynchronous, and
 every signal between them crosses through a synchronizer or is held stable under
-a synchronized handshake. In ``shift`` mode both clocks run at 10 ns, and capture
-uses the functional clocks, so it is covered by ``func``.
+a synchronized handshake. In the scan modes (``shift``, and ``scan_enable``, which
+times ``scan_en`` itself) both clocks run at 10 ns from one tester clock, in phase,
+and are timed as related. Capture uses the functional clocks, so it is covered by
+``func``.
 
 Clock gates (``rru_clock_gate``, an ``ICGx1`` cell with its test enable on
 ``scan_en``) gate the wide payload registers. The bitmap rows use enable muxes

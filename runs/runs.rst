@@ -383,6 +383,17 @@ routing. Figures that rest on the SRAMs' typical-only Liberty are estimates.
      - not run
      - 46,310 cells
      - ``top_clock_route.rst``
+   * - shift-1
+     - ``rru_bank``, ECO bank, ``rru_top``, ECO top
+     - 20730c5, 5e6b475 and de67253 (release 1.0's flow), SDCs of fa37202
+     - all four levels built again to GDS, 2026-12-27, every functional figure as release 1.0's; sign-off with the record written in the functional, shift and scan enable modes: SIGNOFF PASS rru_bank, rru_bank-eco and rru_top (scan modes +792.2 ps setup SS, +9.6 ps hold FF at the top); flat timing in all three modes on both revisions; the ECO top's database was removed by a later make run, and its sign-off in the new modes was not run
+     - +8.2 (ECO top +10.5)
+     - 0
+     - +9.6 at FF (ECO top +10.4)
+     - 0
+     - 0 router violations; sign-off drc, lvs and routing pass (base)
+     - top 48,712 cells, ECO top 48,717 (5 added), taps and fill aside
+     - ``shift_constraints.rst``
 
 Function and loop records:
 

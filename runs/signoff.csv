@@ -33,7 +33,7 @@ rru_top,bench_rsp_beats_per_kcycle,1000
 rru_top,cell_area_um2,6794.76
 rru_top,core_area_um2,85996.3
 rru_top,die_area_um2,87344.7
-rru_top,excepted_endpoints,1708
+rru_top,excepted_endpoints,1644
 rru_top,exceptions,14
 rru_top,hold_slack_ns,0.00961
 rru_top,max_delays_ns,1.111
@@ -41,7 +41,7 @@ rru_top,period_ns,1.111
 rru_top,power_mw,343.242
 rru_top,setup_slack_ns,0.008171
 rru_top,synth_cells,31419
-rru_top,timed_endpoints,42658
+rru_top,timed_endpoints,72367
 rru_top,wire_length_um,960096
 rru_top-eco,bench_header_latency_cycles,11
 rru_top-eco,bench_rsp_beats_per_kcycle,1000

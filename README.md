@@ -10,44 +10,46 @@ once on a transport error (interface specification, section ECO revision).
 
 ![rru_top routed (run clean-1): four banks in one row, the monitor site in pink, the staging SRAMs at the east edge](runs/rru_top_final.png)
 
-**Status: release 1.0, which names commit 069899b. One `make signoff` from
-a clean checkout of 069899b with an empty build folder (run clean-3,
+**Status: release 1.0, which names commit 069899b, and its constraints of the
+scan modes mended since (run shift-1).** One `make signoff` from a clean
+checkout of 069899b with an empty build folder (run clean-3,
 `runs/clean_rebuild.rst`), left alone on 2026-12-26 from 04:17 to 10:38 UTC
 (6 h 21 min), built both revisions of every level to GDS and ended "signoff:
 every step passed" (`runs/make_signoff_summary.txt`): `SIGNOFF PASS rru_bank`,
 `SIGNOFF PASS rru_bank-eco`, `SIGNOFF PASS rru_top` and `SIGNOFF PASS
 rru_top-eco` under the release bars (`--release`), and our own checks (flat
 timing, bank boundary skew, IR sum, scan shift, four-state reset, Vt share,
-floorplan) passed on the same data for both revisions. `make handoff` then
-built the hand-off views of both revisions from these databases. Every stage
-output of all four levels equals that of run clean-1 byte for byte (the
-SPEF's date line and the GDS time stamps aside, and two inverters'
-orientations in the bank's placement database, which the scan stage sets
-again), and every sign-off's check lines equal clean-1's, so the figures
-below stand for both runs. `signoff/pending` has no row.**
+floorplan) passed on the same data for both revisions. Every stage output of
+all four levels equals that of run clean-1 byte for byte (the SPEF's date line
+and the GDS time stamps aside, and two inverters' orientations in the bank's
+placement database, which the scan stage sets again).
+
+Release 1.0's shift constraints left untimed every scan link of the flops
+behind clock gates, the hold of chain 3's links between `clk` and
+`apb_pclk`, and `scan_en` itself (run record Scan modes, `runs/shift_constraints.rst`).
+Since fa37202 the shift SDCs hold the scan value on the scan flops' enables,
+time the two clocks as one tester clock, and a third mode, scan enable, times
+`scan_en` to every enable against the shift period; the flow check in CI runs
+`check_setup` in every mode and fails on the old SDC. Run shift-1
+(2026-12-27) built all four levels again with release 1.0's flow (the top's
+clock stage of 069899b again at 5e6b475, the scripts of de67253), and every
+figure of the functional mode came out as release 1.0's (top +8.2 ps setup at
+SS, +9.6 ps hold at FF, 48,712 cells; ECO top 5 cells added), so the layouts
+are release 1.0's. It signed them off again in all three modes with the record
+written (`signoff run --record`, which cannot run under the release bars):
+`SIGNOFF PASS rru_bank` (28 passed), `SIGNOFF PASS rru_bank-eco` (29) and `SIGNOFF PASS rru_top` (30), each with release 1.0's functional figures and, in both scan modes, setup +792.2 ps at SS and hold +9.6 ps at FF at the top (bank +7,920.4 ps and +5.3 ps). The ECO top's sign-off in the new modes was not run: a later `make handoff` in the same build folder started its final stage again and removed its database (see Known weaknesses), and its rebuild was stopped to end the session. Its flat timing in all three modes passed before that. Flat timing passes in all three modes for both revisions, with
+`scan_en`'s farthest enable 3,981.0 ps from its pin at SS and 5,387.3 ps of
+slack, and scan shift simulation passes on both levels (figures in
+`runs/shift_constraints.rst`). No violation in the new modes called for an ECO.
+`make handoff` collected the base revision's views with the mended SDCs; the
+ECO revision's were not collected again.
 
 **Release 1.1 (the top's hold closed before detailed routing, and the area and
-power that recovers) is in progress and not released.** The flow now routes
-the top's global route without slack ordering, so that every session sees the
-same route, repairs hold again on the last global route, carries the clock
-tree's upper nets on a rule of their own so that they take the clock layers,
-and keeps the lockup latches' clock chains (runs of 2026-12-26); since 172f36d
-no clock wire crosses the bank row in a channel between banks, where the
-extraction gave the tree's trunk half the estimate's capacitance (the root
-feed runs up the west strip, the tree's south half is fed from the feed's foot
-in the south band, and pins take taps from their own band), and the clock
-stage routes the tree globally and hangs each gate and bank pin again once
-from that route (run top-1.1-b, 2026-12-27). Figures and the attempts that did
-not work (a wide rule on the trunk, the root buffer in the south band,
-repeated corrections) are in `runs/top_clock_route.rst`. After detailed
-routing and extraction, before the final stage's rounds, top-1.1-b holds at FF
--8.5 ps (TNS -363.6) against -51.3 ps (TNS -12,381.9) on top-1.1-a, and its
-register tree arrives within 5 ps of the global route's; `make hold-compare`
-still fails, since the gates' groups now come 38 to 45 ps earlier once
-extracted (change -28.5 to +22.6 ps). The rounds were not run on it, so the
-timing round's cell count, power and the final stage's time are not measured.
-No clean `make signoff` of the new flow has been run, so every figure below is
-still release 1.0's.
+power that recovers) ended without a release.** Its last routed attempt,
+top-1.1-b, still failed `make hold-compare` (change -28.5 to +22.6 ps) and its
+final-stage rounds were never run. That flow stays at 404deb6 (figures and
+attempts in `runs/top_clock_route.rst`), and since 5e6b475 main builds release
+1.0's top again.
 
 Earlier builds of the same databases: run clean-1 (33746e2, three commands
 in one folder: the first stopped in the top's timing round, the second
@@ -64,8 +66,9 @@ four are what one `make signoff` built from a clean checkout of 069899b (run
 clean-3, `runs/clean_rebuild.rst`), byte for byte the databases of run
 clean-1; the banks are byte for byte those of bank-route-4 and the first ECO
 bank. Every sign-off figure is from clean-3's sign-off runs on 2026-12-26
-(`runs/signoff_*_summary.txt`), whose check lines equal clean-1's; the column
-"Run, commit" names the run that first gave each figure.
+(`runs/signoff_*_summary.txt`), whose check lines equal clean-1's, and the
+scan modes' figures are from run shift-1, which built the same layouts again;
+the column "Run, commit" names the run that first gave each figure.
 
 | Target | Requirement | Base | ECO | Run, commit |
 |---|---|---|---|---|
@@ -80,6 +83,7 @@ bank. Every sign-off figure is from clean-3's sign-off runs on 2026-12-26
 | Flat timing (own check) | no violation | setup +8.2 ps SS, hold +1.6 ps FF (-84.4 ps at top-final-10) | setup +6.9 ps SS (inside the ECO bank, as its own sign-off), hold +1.9 ps FF | `make flat-sta`, `make eco-checks` (clean-1) |
 | Static IR drop, top | 2.0% per rail | 1.544% VDD, 1.681% VSS | the same | sign-off `ir` |
 | IR sum with the bank (own check) | 3% | 2.345% VDD, 2.474% VSS | the same | `make ir-sum` |
+| Scan modes, flat (own check) | every scan link and `scan_en` timed, no violation | shift +792.2 ps setup at SS, +1.6 ps hold at FF; `scan_en` to its farthest enable 3,981.0 ps at SS, 5,387.3 ps of slack | shift +792.2 ps, +1.9 ps; 3,985.9 ps, 5,381.9 ps | `make flat-sta` (shift-1) |
 | Scan shift (own check) | every chain | 8 chains of 3,762 to 3,766 flops through the top and banks | 8 chains of 3,762 to 3,770 flops, and the ECO bank alone 8 chains of 679 to 681, the three new flops per bank included | `make scan-shift-top`, `make eco-checks` (clean-1) |
 | Four-state reset, gate level (own check) | pass | FOUR_STATE PASS | FOUR_STATE PASS | as above |
 | SLVT share (own check) | at most 25% of cells | bank 0.06%, top 0.46%, unit 0.18% | bank 0.47%, top 0.46%, unit 0.47% | `make check-vt` (clean-1) |
@@ -114,8 +118,8 @@ merge's OR bank by bank, because top-grt-4 carried 1,697 wires under
 
 Closed: the specification and plan, the review table, both Murphi models, the
 RTL of both levels with both loop versions, the testbench with its reference
-model, the constraints of both modes, both levels from RTL to signed-off GDS,
-the bank's abstract, the functional ECO's RTL and bench patches (`eco/`), its
+model, the constraints of the functional, shift and scan enable modes, both
+levels from RTL to signed-off GDS, the bank's abstract, the functional ECO's RTL and bench patches (`eco/`), its
 bench runs, mutants and loop comparison, the ECO revision of both levels and
 their sign-off, the hand-off views of both revisions (`make handoff`), the
 integration guide (`doc/integration.rst`), and these checks of our own, each
@@ -131,22 +135,22 @@ timing (`runs/bank_abstract.rst`). The ECO top's record is `runs/top_eco.rst`,
 for the first ECO top; the rebuild of every level from a clean checkout, with
 the figures of the released tops, is `runs/clean_rebuild.rst`.
 
-Open: no sign-off item (`signoff/pending` has no row). Not met: the plan's
-aim that hold be repaired before detailed routing, so that the routed ECO has
-only a few paths left (the routed timing round adds 1,562 cells at release
-1.0). Release 1.1's targets (at most 150 cells in the routed timing round,
-hold at FF after global route within 10 ps of hold after detailed routing,
-`make hold-compare`; fewer cells and less power than release 1.0 with its
-other targets held) are open. Of the four causes in
-`runs/top_clock_route.rst`, three were fixed in the flow on 2026-12-26 and the
-fourth, the trunk's wires in the channels between the banks, at 172f36d.
-Routed attempts at the hold comparison: top-1.1-a (change -80.0 to +22.7 ps,
-fails) and top-1.1-b (change -28.5 to +22.6 ps, 220 of 394 endpoints over 10 ps, fails; hold after extraction -8.5 ps against -51.3). Cells: top-1.1-b ends its
-global-route stage with 48,648 cells, 8,151 of them hold buffers, 5,960 of
-those bought in the clock stage on placement estimates; release 1.0's routed
-top has 48,712 after its routed round. `make signoff` runs `make hold-compare`
-as one of its steps, so until the comparison passes it ends with that step
-failed, a listed miss.
+Open: one row in `signoff/pending`, our own check `hold-compare`. On release
+1.0's flow (run shift-1) hold at FF by endpoint moves by -20.1 to +30.7 ps
+between the top's global-route stage and its routed, extracted database, 13 of
+the 226 worst endpoints by more than the bar of 10 ps (worst slack -73.1 ps
+after global route, -71.9 ps after detailed routing), and `make signoff` ends
+with that step failed until it passes. Not met with it: the plan's aim that
+hold be repaired before detailed routing, so that the routed ECO has only a few
+paths left (the routed timing round adds 1,562 cells at release 1.0). Release
+1.1, which aimed at both, ended unreleased (see Status).
+
+Open from run shift-1: the ECO top's sign-off in the mended scan modes (its
+database was removed by a `make handoff` in the same folder before the run
+finished; its flat timing in all three modes passed), and with it the ECO
+revision's hand-off views with the mended SDCs. A clean `make signoff` of this
+commit, which rebuilds and signs off every level under the release bars, has
+not been run.
 
 Fixed at 771e214: from 37309eb on, `eco/tb.patch` did not apply (hunk 2, in a
 section of the test plan that 37309eb had edited), so a clean `make signoff`
@@ -184,23 +188,32 @@ on the corners its session has loaded (the merge gate's chain net ran 22 um on
 M2 and M3 with FF alone and 153 um with SS and FF, hold at one merge flop
 +21.7 against -101.1 ps), and the router gives the clock layers (M4 to M7)
 only to clock nets with no flop on them, so the leaf nets lie 95% on M2 and
-M3 while the tree is estimated on M5; neither is fixed in release 1.0's
-databases; the flow since fixes both and the upper nets' layers, and since 172f36d a
-fourth cause, the trunk's wires between the banks (`runs/top_clock_route.rst`);
-the clock stage's one correction from its own global route overshoots (the
-merge group 35 ps early at FF on top-1.1-b's route), and corrections repeated
-from further routes did not settle; so the plan's aim of a routed ECO with only a
-few paths left is not met, and the top's final stage takes four hours at 14
+M3 while the tree is estimated on M5; neither is fixed on main, which builds
+release 1.0's top; release 1.1's flow at 404deb6 fixed both, the upper nets'
+layers and a fourth cause, the trunk's wires between the banks
+(`runs/top_clock_route.rst`), but its clock stage's one correction from its own
+global route overshoots (the merge group 35 ps early at FF on top-1.1-b's
+route), and corrections repeated from further routes did not settle; so the
+plan's aim of a routed ECO with only a few paths left is not met, and the top's final stage takes four hours at 14
 router threads; the bank's placement sets two
 inverters' orientations differently from run to run (no effect after the scan
 stage, not looked into); the top's margins are thin (+8.2 ps setup, +9.6 ps hold at
-sign-off; flat hold +1.6 ps at FF in the base, +1.9 ps in the ECO).
+sign-off; flat hold +1.6 ps at FF in the base, +1.9 ps in the ECO); capture
+must not cross from the APB registers into the core on an edge that both
+clocks share, where those paths miss hold by up to 202.8 ps at FF, so a
+pattern pulses one clock a capture cycle or masks those flops (integration
+guide, Scan), which no check of ours can see; the top's sign-off times each
+bank by its view, which has no arc from the bank's `scan_en` pin (written with
+`scan_en` held at 0), so `scan_en` into the banks is timed by the bank's own
+scan enable mode and by flat timing only; in run shift-1's build folder a
+`make handoff` started the ECO top's final stage again although every hashed
+input was unchanged (cause not found), which removed the ECO top's database.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks of both levels (lock, design, bench, coverage, mutants), the credit check's self test, the ECO patches applied to a copy of the base, the four-state check with its self test, the bank flow through placement with its checks, early sign-off of both levels, and the floorplan checks with their self test |
+| `make ci` | the test command: function checks of both levels (lock, design, bench, coverage, mutants), the credit check's self test, the ECO patches applied to a copy of the base, the four-state check with its self test, the bank flow through scan stitching with its checks in every mode and their self test, early sign-off of both levels, and the floorplan checks with their self test |
 | `make signoff` | both revisions of every level from a clean checkout to GDS, every sign-off under the release bars (`BARS=` for without) and our own checks, with the ECO bank beside the base top and the base top's checks beside the ECO top; one log a step in `build/logs/signoff`; a stopped top final stage resumes at its round; 6 h 21 min in all on 15 cores (run clean-3), 4 h 58 min of it to the base top's GDS |
 | `make eco-rtl`, `make eco-bench`, `make eco-loop-compare` | the ECO revision's RTL and bench on a patched copy in `build/eco`, its bench runs and loop comparison |
 | `make eco-formal`, `make eco-formal-selftest` | the proof that the ECO bank never reads `error_seen` as 1 on a completion (SymbiYosys, abc pdr), and the same check failing on the base RTL and on an ingress that drops the held syndrome |
@@ -211,9 +224,10 @@ sign-off; flat hold +1.6 ps at FF in the base, +1.9 ps in the ECO).
 | `make eco-timing-top` | the timing round alone on the top's final database (`final-top` ends with the clock, split and balance rounds, a flat run listing the bank inputs' setup slack, and the timing round) |
 | `make scan-shift-bank`, `make scan-shift-top` | scan shift simulation of the final netlists |
 | `make four-state` | four-state reset simulation (`NETLISTS=` for gate level) |
-| `make flat-sta` | flat timing of both levels' final netlists and SPEF at SS and FF in both modes |
+| `make flat-sta` | flat timing of both levels' final netlists and SPEF at SS and FF in the functional, shift and scan enable modes, with `scan_en`'s farthest and nearest enable |
 | `make check-boundary check-vt ir-sum` | boundary skew and insertion, Vt share, IR drop of both levels |
 | `make check-floorplan-final` | floorplan and scan targets on both levels' final databases |
+| `make ci-flow`, `make ci-flow-selftest`, `make check-flow-top` | the names in each mode's SDC and `check_setup` in every mode on the stitched bank (in CI) or top, macros and supplies; the self test sees the old shift SDC fail |
 | `make hold-compare`, `make hold-compare-selftest` | hold at FF by endpoint after the top's global-route stage against after its detailed route and extraction, the worst 200 of each within 10 ps; the self test (in CI) sees a moved or missing endpoint, an unparsed line and an empty report fail |
 | `scripts/cell_kinds.tcl` | a database's cells by kind (logic, ties, clock, repeaters, hold buffers, macros), and against a reference database the cells added, removed and resized by kind |
 | `make -f tb/bench.mk bench` | the testbench on the RTL, with `reset_core` on seeds 3 and 5 as well |
