@@ -148,7 +148,9 @@ paths left (the routed timing round adds 1,562 cells at release 1.0). Release
 Open from run shift-1: the ECO top's sign-off in the mended scan modes (its
 database was removed by a `make handoff` in the same folder before the run
 finished; its flat timing in all three modes passed), and with it the ECO
-revision's hand-off views with the mended SDCs. A clean `make signoff` of this
+revision's hand-off views with the mended SDCs; until it is signed off and
+recorded again, its record in `runs/signoff.csv` holds release 1.0's endpoint
+counts, so its run under the release bars fails the check `record`. A clean `make signoff` of this
 commit, which rebuilds and signs off every level under the release bars, has
 not been run.
 
