@@ -37,7 +37,8 @@ figure of the functional mode came out as release 1.0's (top +8.2 ps setup at
 SS, +9.6 ps hold at FF, 48,712 cells; ECO top 5 cells added), so the layouts
 are release 1.0's. It signed them off again in all three modes with the record
 written (`signoff run --record`, which cannot run under the release bars):
-`SIGNOFF PASS rru_bank` (28 passed), `SIGNOFF PASS rru_bank-eco` (29) and `SIGNOFF PASS rru_top` (30), each with release 1.0's functional figures and, in both scan modes, setup +792.2 ps at SS and hold +9.6 ps at FF at the top (bank +7,920.4 ps and +5.3 ps). The ECO top's sign-off in the new modes was not run: a later `make handoff` in the same build folder started its final stage again and removed its database (see Known weaknesses), and its rebuild was stopped to end the session. Its flat timing in all three modes passed before that. Flat timing passes in all three modes for both revisions, with
+`SIGNOFF PASS rru_bank` (28 passed), `SIGNOFF PASS rru_bank-eco` (29) and `SIGNOFF PASS rru_top` (30), each with release 1.0's functional figures and, in both scan modes, setup +792.2 ps at SS and hold +9.6 ps at FF at the top (bank +7,920.4 ps and +5.3 ps). The ECO top's sign-off in the new modes was not run: a later `make handoff` in the same build folder started its final stage again and removed its database (see Known weaknesses), and its rebuild was stopped to end the session. Flat timing, run before that,
+passes in all three modes for both revisions, with
 `scan_en`'s farthest enable 3,981.0 ps from its pin at SS and 5,387.3 ps of
 slack, and scan shift simulation passes on both levels (figures in
 `runs/shift_constraints.rst`). No violation in the new modes called for an ECO.
