@@ -49,7 +49,7 @@ rru_top-eco,cell_area_um2,6795.27
 rru_top-eco,cells_added_or_moved,5
 rru_top-eco,core_area_um2,85996.3
 rru_top-eco,die_area_um2,87344.7
-rru_top-eco,excepted_endpoints,1708
+rru_top-eco,excepted_endpoints,1644
 rru_top-eco,exceptions,14
 rru_top-eco,hold_slack_ns,0.01042
 rru_top-eco,max_delays_ns,1.111
@@ -57,5 +57,5 @@ rru_top-eco,period_ns,1.111
 rru_top-eco,power_mw,343.229
 rru_top-eco,setup_slack_ns,0.01052
 rru_top-eco,synth_cells,31419
-rru_top-eco,timed_endpoints,42658
+rru_top-eco,timed_endpoints,72367
 rru_top-eco,wire_length_um,960099
