@@ -100,7 +100,7 @@ The final stage now ends with a slew fix on the routed database
 swapped for the SLVT twin of the same footprint, so no wire moves and the
 extracted parasitics stay. Four drivers were swapped, the flow's own extraction
 then shows no pin over 0.32 ns, and timing did not move. The sign-off run after
-it (``signoff_bank_summary.txt``) gives ``SIGNOFF PASS rru_bank``, with 27 checks
+it (``signoff_bank_summary.txt`` as of aa40d3f) gives ``SIGNOFF PASS rru_bank``, with 27 checks
 passed and the rest not applicable, and its figures are recorded in
 ``signoff.csv``.
 

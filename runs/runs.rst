@@ -386,7 +386,7 @@ routing. Figures that rest on the SRAMs' typical-only Liberty are estimates.
    * - shift-1
      - ``rru_bank``, ECO bank, ``rru_top``, ECO top
      - 20730c5, 5e6b475 and de67253 (release 1.0's flow), SDCs of fa37202
-     - all four levels built again to GDS, 2026-12-27, every functional figure as release 1.0's; sign-off with the record written in the functional, shift and scan enable modes: SIGNOFF PASS rru_bank, rru_bank-eco and rru_top (scan modes +792.2 ps setup SS, +9.6 ps hold FF at the top); flat timing in all three modes on both revisions; the ECO top's database was removed by a later make run, and its sign-off in the new modes was not run
+     - all four levels built again to GDS, 2026-12-27 (the ECO top again on 2026-12-28, the same result), every functional figure as release 1.0's; sign-off in the functional, shift and scan enable modes, with the record written and then under the release bars: SIGNOFF PASS rru_bank, rru_bank-eco, rru_top and rru_top-eco (scan modes +792.2 ps at SS, +9.6 ps hold at FF at the top, +10.4 ps in the ECO top); flat timing in all three modes on both revisions; hand-off of both revisions
      - +8.2 (ECO top +10.5)
      - 0
      - +9.6 at FF (ECO top +10.4)

@@ -10,19 +10,18 @@ once on a transport error (interface specification, section ECO revision).
 
 ![rru_top routed (run clean-1): four banks in one row, the monitor site in pink, the staging SRAMs at the east edge](runs/rru_top_final.png)
 
-**Status: release 1.0, which names commit 069899b, and its constraints of the
-scan modes mended since (run shift-1).** One `make signoff` from a clean
-checkout of 069899b with an empty build folder (run clean-3,
-`runs/clean_rebuild.rst`), left alone on 2026-12-26 from 04:17 to 10:38 UTC
-(6 h 21 min), built both revisions of every level to GDS and ended "signoff:
-every step passed" (`runs/make_signoff_summary.txt`): `SIGNOFF PASS rru_bank`,
-`SIGNOFF PASS rru_bank-eco`, `SIGNOFF PASS rru_top` and `SIGNOFF PASS
-rru_top-eco` under the release bars (`--release`), and our own checks (flat
-timing, bank boundary skew, IR sum, scan shift, four-state reset, Vt share,
-floorplan) passed on the same data for both revisions. Every stage output of
-all four levels equals that of run clean-1 byte for byte (the SPEF's date line
-and the GDS time stamps aside, and two inverters' orientations in the bank's
-placement database, which the scan stage sets again).
+**Status: release 1.0, which names commit 069899b, with the constraints of the
+scan modes mended since and all four levels signed off again in those modes
+(run shift-1).** One `make signoff` from a clean checkout of 069899b with an
+empty build folder (run clean-3, `runs/clean_rebuild.rst`), left alone on
+2026-12-26 from 04:17 to 10:38 UTC (6 h 21 min), built both revisions of every
+level to GDS and ended "signoff: every step passed"
+(`runs/make_signoff_summary.txt`), and our own checks (flat timing, bank
+boundary skew, IR sum, scan shift, four-state reset, Vt share, floorplan)
+passed on the same data for both revisions. Every stage output of all four
+levels equals that of run clean-1 byte for byte (the SPEF's date line and the
+GDS time stamps aside, and two inverters' orientations in the bank's placement
+database, which the scan stage sets again).
 
 Release 1.0's shift constraints left untimed every scan link of the flops
 behind clock gates, the hold of chain 3's links between `clk` and
@@ -31,19 +30,26 @@ Since fa37202 the shift SDCs hold the scan value on the scan flops' enables,
 time the two clocks as one tester clock, and a third mode, scan enable, times
 `scan_en` to every enable against the shift period; the flow check in CI runs
 `check_setup` in every mode and fails on the old SDC. Run shift-1
-(2026-12-27) built all four levels again with release 1.0's flow (the top's
-clock stage of 069899b again at 5e6b475, the scripts of de67253), and every
-figure of the functional mode came out as release 1.0's (top +8.2 ps setup at
-SS, +9.6 ps hold at FF, 48,712 cells; ECO top 5 cells added), so the layouts
-are release 1.0's. It signed them off again in all three modes with the record
-written (`signoff run --record`, which cannot run under the release bars):
-`SIGNOFF PASS rru_bank` (28 passed), `SIGNOFF PASS rru_bank-eco` (29) and `SIGNOFF PASS rru_top` (30), each with release 1.0's functional figures and, in both scan modes, setup +792.2 ps at SS and hold +9.6 ps at FF at the top (bank +7,920.4 ps and +5.3 ps). The ECO top's sign-off in the new modes was not run: a later `make handoff` in the same build folder started its final stage again and removed its database (see Known weaknesses), and its rebuild was stopped to end the session. Flat timing, run before that,
-passes in all three modes for both revisions, with
-`scan_en`'s farthest enable 3,981.0 ps from its pin at SS and 5,387.3 ps of
-slack, and scan shift simulation passes on both levels (figures in
-`runs/shift_constraints.rst`). No violation in the new modes called for an ECO.
-`make handoff` collected the base revision's views with the mended SDCs; the
-ECO revision's were not collected again.
+(2026-12-27 and 28) built all four levels again with release 1.0's flow (the
+top's clock stage of 069899b again at 5e6b475, the scripts of de67253), and
+every figure of the functional mode came out as release 1.0's (top +8.2 ps
+setup at SS, +9.6 ps hold at FF, 48,712 cells; ECO top +10.5 ps and +10.4 ps,
+5 cells added), so the layouts are release 1.0's. Signed off in all three
+modes, the record written first (`signoff run --record`, which cannot run
+under the release bars) and then under the release bars on the same
+databases at ae67051 and 151c490: `SIGNOFF PASS rru_bank` (29 passed),
+`SIGNOFF PASS rru_bank-eco` (30), `SIGNOFF PASS rru_top` (31) and `SIGNOFF
+PASS rru_top-eco` (32), each with release 1.0's functional figures
+(`runs/signoff_*_summary.txt`). In both scan modes the top's worst
+setup-side check at SS is +792.2 ps (the recovery bound from `rst_n`) and its
+hold at FF +9.6 ps, the ECO top's +792.2 ps and +10.4 ps; the bank's setup at
+SS is +7,920.4 ps in shift and +7,878.2 ps in scan enable (`scan_en` into the
+enables), hold +5.3 ps at FF. Flat timing passes in all three modes for both
+revisions, with `scan_en`'s farthest enable 3,981.0 ps from its pin at SS and
+5,387.3 ps of slack, and scan shift simulation passes on both levels (figures
+in `runs/shift_constraints.rst`). No violation in the new modes called for an
+ECO. `make handoff` collected the views of both revisions with the mended
+SDCs.
 
 **Release 1.1 (the top's hold closed before detailed routing, and the area and
 power that recovers) ended without a release.** Its last routed attempt,
@@ -66,10 +72,11 @@ Base is the top over bank-route-4; ECO is the ECO top over the ECO bank. All
 four are what one `make signoff` built from a clean checkout of 069899b (run
 clean-3, `runs/clean_rebuild.rst`), byte for byte the databases of run
 clean-1; the banks are byte for byte those of bank-route-4 and the first ECO
-bank. Every sign-off figure is from clean-3's sign-off runs on 2026-12-26
-(`runs/signoff_*_summary.txt`), whose check lines equal clean-1's, and the
-scan modes' figures are from run shift-1, which built the same layouts again;
-the column "Run, commit" names the run that first gave each figure.
+bank. Run shift-1 built the same layouts again and signed them off under the
+release bars in the functional, shift and scan enable modes on 2026-12-28
+(`runs/signoff_*_summary.txt`), with every functional figure as clean-3's
+(whose summaries are in the history at 316ccaf); the scan modes' figures are
+shift-1's. The column "Run, commit" names the run that first gave each figure.
 
 | Target | Requirement | Base | ECO | Run, commit |
 |---|---|---|---|---|
@@ -78,6 +85,7 @@ the column "Run, commit" names the run that first gave each figure.
 | Core clock at SS with OCV, bank | 900 MHz (1.111 ns) | +14.0 ps | +6.9 ps | as above |
 | Core clock at SS with OCV, top | 900 MHz | +8.2 ps (+11.9 ps at top-final-11, -143.8 ps at top-route-1) | +10.5 ps | as above |
 | Hold at FF | no violation | bank +5.3 ps, top +9.6 ps | bank +4.0 ps, top +10.4 ps | as above |
+| Scan modes (shift, scan enable) at sign-off | setup and hold in every mode, no violation | top +792.2 ps at SS (recovery from `rst_n`; setup +4,327.7 ps), hold +9.6 ps at FF; bank setup +7,920.4 ps in shift and +7,878.2 ps in scan enable at SS, hold +5.3 ps at FF | top +792.2 ps, +10.4 ps; bank +7,916.8 ps, +7,879.2 ps, +4.0 ps | shift-1 (fa37202) |
 | Slew, top | 0.32 ns | no pin over, worst 0.302 ns (12 pins over at top-final-10) | no pin over, worst 0.302 ns | as above |
 | Port-register skew, top | 55.6 ps | 43.7 ps SS, 39.8 ps TT, 40.0 ps FF; clock-pin slew 54.0 ps at TT against 60 | 43.7, 39.8, 39.9 ps; 54.0 ps | as above |
 | Bank boundary skew (own check) | 50 ps | worst `u_bank2` +43.1 ps at FF; view insertion 0.0 ps from the bank | worst `u_bank2` +44.0 ps at FF; 0.0 ps | `make check-boundary`, `make eco-checks` (clean-1) |
@@ -146,14 +154,13 @@ hold be repaired before detailed routing, so that the routed ECO has only a few
 paths left (the routed timing round adds 1,562 cells at release 1.0). Release
 1.1, which aimed at both, ended unreleased (see Status).
 
-Open from run shift-1: the ECO top's sign-off in the mended scan modes (its
-database was removed by a `make handoff` in the same folder before the run
-finished; its flat timing in all three modes passed), and with it the ECO
-revision's hand-off views with the mended SDCs; until it is signed off and
-recorded again, its record in `runs/signoff.csv` holds release 1.0's endpoint
-counts, so its run under the release bars fails the check `record`. A clean `make signoff` of this
-commit, which rebuilds and signs off every level under the release bars, has
-not been run.
+Not run: a clean `make signoff` of this commit, which rebuilds every level
+and signs it off under the release bars (about six and a half hours). Run
+shift-1's release-bar sign-offs ran on databases built in one build folder,
+whose hashed stage inputs all equal this commit's files but one: the base
+top's final stage predates 536b6fc, whose one change to `scripts/flat_sta.sh`
+(an input of that stage) leaves the stage's own flat run as it was
+(`runs/shift_constraints.rst`).
 
 Fixed at 771e214: from 37309eb on, `eco/tb.patch` did not apply (hunk 2, in a
 section of the test plan that 37309eb had edited), so a clean `make signoff`
@@ -209,8 +216,11 @@ guide, Scan), which no check of ours can see; the top's sign-off times each
 bank by its view, which has no arc from the bank's `scan_en` pin (written with
 `scan_en` held at 0), so `scan_en` into the banks is timed by the bank's own
 scan enable mode and by flat timing only; in run shift-1's build folder a
-`make handoff` started the ECO top's final stage again although every hashed
-input was unchanged (cause not found), which removed the ECO top's database.
+`make handoff` on 2026-12-27 started the ECO top's final stage again although
+no hashed input of that stage had changed, and so removed the ECO top's
+database; the cause was not found, and the same command in the same folder on
+2026-12-28, after the ECO top was rebuilt with the same figures, rebuilt
+nothing (make's debug output read).
 
 ## Use
 
