@@ -28,7 +28,8 @@ step() {
 
 step function-bank  signoff run signoff/rru_bank.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff-function-bank
 step function-top   signoff run signoff/rru_top.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff-function-top
-step credit-self   make -f tb/bench.mk bench-selftest
+step bench-self    make -f tb/bench.mk bench-selftest
+step bench-extra   make -f tb/bench.mk extra BUILD=build/tb/extra OPT=-O0
 step eco-patch     make eco-rtl
 step four-state     make four-state
 step four-state-self make four-state-selftest

@@ -7,12 +7,14 @@ synth = "build/rru_top/1_synth.v"
 odb = "build/rru_top/6_final.odb"
 gds = "build/rru_top/6_final.gds"
 
-# reset_core on the two seeds whose stimulus fault was fixed; the design's
-# bench list already holds the tool's twelve runs
+# reset_core on the two seeds whose stimulus fault was fixed, and apb with the
+# core clock 1% faster than apb_pclk; the design's bench list already holds the
+# tool's twelve runs. The bench takes the first +period_ns, ahead of the one
+# that the tool appends.
 [[extra_bench]]
 top = "rru_tb"
 files = ["tb/rru_model.sv", "tb/rru_traffic.sv", "tb/rru_tb.sv"]
-plusargs = ["+test=reset_core +seed=3", "+test=reset_core +seed=5"]
+plusargs = ["+test=reset_core +seed=3", "+test=reset_core +seed=5", "+test=apb +seed=1 +period_ns=9.9"]
 timescale = "1ns/1ps"
 
 [[mode]]

@@ -1,7 +1,8 @@
 # Testbench of rru_top under Verilator, run from the project root:
 #   make -f tb/bench.mk bench                 build, then every run
 #   make -f tb/bench.mk run RUN=loop SEED=3   one run; TRACE=1 adds the per-cycle trace
-#   make -f tb/bench.mk bench-selftest        the credit check on two bad RTL copies
+#   make -f tb/bench.mk extra OPT=-O0         apb at a slow core clock and from random starts
+#   make -f tb/bench.mk bench-selftest        the bench on bad RTL copies
 
 BUILD     := build/tb
 OBJ       := $(BUILD)/obj
@@ -14,6 +15,17 @@ RUNS := workload latency loop drops framing stalls retire apb reset_core reset_a
 
 # runs on other seeds, as run:seed
 SEED_RUNS := reset_core:3 reset_core:5
+
+# Runs outside the sign-off list (make -f tb/bench.mk extra): apb with the core clock
+# 1% faster than apb_pclk, near the slowest that the interface specification allows, so
+# the clocks drift through every phase; apb from random starts of every register and
+# memory, one Verilator seed each, since it reads STATUS and every counter right after
+# the power-on reset
+SLOW_RUNS      := apb:1 apb:2 apb:3 apb:4
+SLOW_PERIOD_NS := 9.9
+START_RUN      := apb
+STARTS         := $(shell seq 1 32)
+EXTRA_JOBS     := 4
 
 RTL_DIR := rtl
 RTL := $(RTL_DIR)/rru_pkg.sv \
@@ -37,7 +49,7 @@ ifneq ($(OPT),)
 VERILATOR_FLAGS += -CFLAGS $(OPT) -MAKEFLAGS "OPT_FAST=$(OPT) OPT_SLOW=$(OPT) OPT_GLOBAL=$(OPT)"
 endif
 
-.PHONY: bench build run lint clean bench-selftest
+.PHONY: bench build run lint clean bench-selftest extra
 
 bench: build
 	@failed=0; \
@@ -65,6 +77,9 @@ $(BIN): $(RTL) $(TB) tb/bench.mk
 
 run: build
 	$(BIN) +test=$(RUN) +seed=$(SEED) $(if $(TRACE),+trace) +period_ns=$(PERIOD_NS) | tee $(BUILD)/$(RUN).log
+
+extra: build
+	@bash tb/bench_extra.sh $(BIN) $(BUILD) $(PERIOD_NS) $(SLOW_PERIOD_NS) "$(SLOW_RUNS)" $(START_RUN) "$(STARTS)" $(EXTRA_JOBS)
 
 bench-selftest:
 	bash tb/bench_selftest.sh

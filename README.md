@@ -174,11 +174,15 @@ banks; `tb/plan.rst`; in the ECO bank's own draw `error_seen` stuck at 0, which
 only and for a bank whose responses are framed by the ingress,
 `runs/eco_bench.rst`); the return registers have no fence, since an exclusive
 region stopped global placement (GPL-0305); `reset_core` on seeds 3 and 5
-runs in sign-off as an extra bench, which counts for coverage and mutants but
-not for a release; the IR fix over the banks puts a strap over each bank's
+and `apb` with `clk` at 9.9 ns run in sign-off as an extra bench, which counts
+for coverage and mutants but not for a release, and the random starts run
+only in CI (step `bench-extra`); a register that keeps its value through reset
+shows only in the random starts whose reset tree starts asserted (6 of 32 with
+the dispatch valids kept through reset), and the four-state check misses it
+(`tb/plan.rst`, section Known weaknesses); the IR fix over the banks puts a strap over each bank's
 middle, where the solver draws the bank's current (`runs/top_ir.rst`); the
 credit check's branch for a late copy that turns out dropped runs only in its
-self test on an RTL copy (in CI as step `credit-self`), since the RTL places
+self test on an RTL copy (in CI as step `bench-self`), since the RTL places
 every late copy that comes two or more cycles after the repost's header, and so
 no run on the RTL can take it (`tb/plan.rst`, section Known weaknesses); the
 balance round decided its SLVT swaps before its own reroute; the bank view's
@@ -226,7 +230,7 @@ nothing (make's debug output read).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks of both levels (lock, design, bench, coverage, mutants), the credit check's self test, the ECO patches applied to a copy of the base, the four-state check with its self test, the bank flow through scan stitching with its checks in every mode and their self test, early sign-off of both levels, and the floorplan checks with their self test |
+| `make ci` | the test command: function checks of both levels (lock, design, bench, coverage, mutants), the bench's extra runs and its self test, the ECO patches applied to a copy of the base, the four-state check with its self test, the bank flow through scan stitching with its checks in every mode and their self test, early sign-off of both levels, and the floorplan checks with their self test |
 | `make signoff` | both revisions of every level from a clean checkout to GDS, every sign-off under the release bars (`BARS=` for without) and our own checks, with the ECO bank beside the base top and the base top's checks beside the ECO top; one log a step in `build/logs/signoff`; a stopped top final stage resumes at its round; 6 h 21 min in all on 15 cores (run clean-3), 4 h 58 min of it to the base top's GDS |
 | `make eco-rtl`, `make eco-bench`, `make eco-loop-compare` | the ECO revision's RTL and bench on a patched copy in `build/eco`, its bench runs and loop comparison |
 | `make eco-formal`, `make eco-formal-selftest` | the proof that the ECO bank never reads `error_seen` as 1 on a completion (SymbiYosys, abc pdr), and the same check failing on the base RTL and on an ingress that drops the held syndrome |
@@ -244,7 +248,8 @@ nothing (make's debug output read).
 | `make hold-compare`, `make hold-compare-selftest` | hold at FF by endpoint after the top's global-route stage against after its detailed route and extraction, the worst 200 of each within 10 ps; the self test (in CI) sees a moved or missing endpoint, an unparsed line and an empty report fail |
 | `scripts/cell_kinds.tcl` | a database's cells by kind (logic, ties, clock, repeaters, hold buffers, macros), and against a reference database the cells added, removed and resized by kind |
 | `make -f tb/bench.mk bench` | the testbench on the RTL, with `reset_core` on seeds 3 and 5 as well |
-| `make -f tb/bench.mk bench-selftest` | the credit check's self test on two bad RTL copies |
+| `make -f tb/bench.mk extra OPT=-O0` | runs outside the sign-off list: `apb` with `clk` at 9.9 ns, just faster than `apb_pclk`, and `apb` from 32 random starts of every register and memory |
+| `make -f tb/bench.mk bench-selftest` | the bench on four bad RTL copies: the credit check, and the extra runs on two faults that pass every run of the sign-off list |
 | `scripts/loop_compare.sh` | every bench run on both loop versions, compared at every output |
 | `make model` | the two Murphi models, outside CI (needs the Debian package `rumur`) |
 
