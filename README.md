@@ -175,16 +175,17 @@ only and for a bank whose responses are framed by the ingress,
 `runs/eco_bench.rst`); the return registers have no fence, since an exclusive
 region stopped global placement (GPL-0305); `reset_core` on seeds 3 and 5
 and `apb` with `clk` at 9.9 ns run in sign-off as an extra bench, which counts
-for coverage and mutants but not for a release, and the random starts run
-only in CI (step `bench-extra`); a register that keeps its value through reset
-shows only in the random starts whose reset tree starts asserted (6 of 32 with
-the dispatch valids kept through reset), and the four-state check misses it
-(`tb/plan.rst`, section Known weaknesses); the IR fix over the banks puts a strap over each bank's
-middle, where the solver draws the bank's current (`runs/top_ir.rst`); the
-credit check's branch for a late copy that turns out dropped runs only in its
-self test on an RTL copy (in CI as step `bench-self`), since the RTL places
-every late copy that comes two or more cycles after the repost's header, and so
-no run on the RTL can take it (`tb/plan.rst`, section Known weaknesses); the
+for coverage and mutants but not for a release, and `apb` from 32 random
+power-up states runs only in CI (step `bench-extra`); a register that keeps
+its value through reset shows only in those random states whose reset tree
+starts asserted (6 of 32 with the dispatch valids kept through reset), and the
+four-state check misses it (`tb/plan.rst`, section Known weaknesses); the IR
+fix over the banks puts a strap over each bank's middle, where the solver
+draws the bank's current (`runs/top_ir.rst`); the credit check's branch for
+a late copy that turns out dropped runs only in its self test on an RTL copy
+(in CI as step `bench-self`), since the RTL places every late copy that comes
+two or more cycles after the repost's header, and so no run on the RTL can
+take it (`tb/plan.rst`, section Known weaknesses); the
 balance round decided its SLVT swaps before its own reroute; the bank view's
 scalar setup values are optimistic on slow inputs, and the top's timing round
 corrects them from a flat run of the database it starts from, so the raised
